@@ -1,0 +1,294 @@
+Earwig-LPL interface
+====================
+
+This document gives every port of ``lpl``, the register map of its AHB-Lite
+slave, and what is seen at the ports and registers wherever two requests meet
+on one register or resource. The function behind the registers is in the
+Earwig-LPL specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.35 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - fabric clock, 200 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - south
+     - fabric reset, active low, released synchronously
+   * - ``vi_valid``, ``vi_sof``, ``vi_eol``, ``vi_eof``
+     - in
+     - 1 each
+     - ``core_clk``
+     - west
+     - group valid, start of frame, end of line, end of frame
+   * - ``vi_data``
+     - in
+     - 120
+     - ``core_clk``
+     - west
+     - four pixels, pixel 0 in bits 29:0, R G B from high to low
+   * - ``vo_valid``, ``vo_sof``, ``vo_eol``, ``vo_eof``
+     - out
+     - 1 each
+     - ``core_clk``
+     - east
+     - the input's valid and markers, 7 cycles later
+   * - ``vo_data``
+     - out
+     - 120
+     - ``core_clk``
+     - east
+     - four pixels with gain applied, in the input's bit order
+   * - ``hsel``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``haddr[11:0]``,
+       ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - south
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - ``hclk``
+     - south
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     -
+     - south
+     - scan shift enable, test mode
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     -
+     - south
+     - chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     -
+     - south
+     - chain outputs, 0 in functional mode
+
+Bus transfers
+-------------
+
+The slave accepts 32-bit transfers (``hsize`` = 2) at word-aligned addresses.
+A NONSEQ or SEQ transfer with ``hsel`` and ``hready`` high is captured in its
+address phase. The data phase then has wait states (``hreadyout`` low) while
+the request crosses to the core and the response returns; the number of wait
+states depends on the phase of the two clocks and is not fixed. IDLE and BUSY
+transfers get a zero-wait OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - response
+   * - word transfer, core running
+     - OKAY; a read returns the register, a write updates it
+   * - ``hsize`` other than 2, or ``haddr[1:0]`` not 0
+     - two-cycle ERROR, no effect
+   * - address not in the map
+     - OKAY, reads 0, writes ignored
+   * - core in reset, as seen in the fabric domain
+     - two-cycle ERROR, no effect
+
+Register map
+------------
+
+All registers are 32 bits. Bits not listed read 0 and ignore writes. Every
+setting register is a pending copy; reads return the pending value. The
+active copy loads from it at a commit (Earwig-LPL specification,
+Configuration and commit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - CTRL
+     - 0 ENABLE, 1 UPDATE
+     - ENABLE RW, UPDATE write 1 to set
+     - 0
+     - ENABLE 0 sends every code out unchanged; UPDATE requests a commit at the
+       next start of frame and reads 1 until then
+   * - 0x004
+     - STATUS
+     - 0 OVERRUN, 1 LONG_LINE, 2 EXTRA_LINES, 3 READY
+     - bits 2:0 write 1 to clear, READY read only
+     - 0
+     - sticky events; READY is 1 once the gain sweep after reset is done
+   * - 0x008
+     - ZONE_SIZE
+     - 10:3 ZONE_W / 8, 25:16 ZONE_H
+     - RW
+     - ZONE_W 120, ZONE_H 135
+     - zone width in pixels (multiple of 8, at least 16) and height in lines
+       (at least 2)
+   * - 0x00C
+     - INTERP_STEP
+     - 11:0 HSTEP, 27:16 VSTEP
+     - RW
+     - 34, 30
+     - interpolation weight per pixel and per line, u0.12
+   * - 0x010
+     - SHIFTS
+     - 3:0 LOAD_SHIFT, 11:8 AVG_SHIFT
+     - RW
+     - 6, 12
+     - segment sum shift, load to average shift
+   * - 0x014
+     - GLOBAL_LIMIT
+     - 31:0
+     - RW
+     - 0xFFFFFFFF
+     - panel current limit in load units
+   * - 0x018
+     - STEP
+     - 11:0
+     - RW
+     - 0x0FF
+     - largest gain change per frame, u1.11
+   * - 0x01C
+     - EXTENT
+     - 5:0 LAST_COL, 12:8 LAST_ROW
+     - read only
+     - 0
+     - extent of the last finished frame
+   * - 0x020 + 4i, i = 0..7
+     - RAIL_LIMIT[i]
+     - 31:0
+     - RW
+     - 0xFFFFFFFF
+     - current limit of rail i in load units
+   * - 0x040 + 4i, i = 0..7
+     - RAIL_MAP[i]
+     - 4j+2:4j, j = 0..7
+     - RW
+     - rail i in every field
+     - rail of zone column 8i + j
+   * - 0x080 + 4i, i = 0..31
+     - CURVE[i]
+     - 11:0 BOOST, 18:16 CLASS
+     - RW
+     - BOOST 0x800, CLASS 0
+     - boost and priority class at peak-to-average index i
+   * - 0x100 + 4i, i = 0..32
+     - R2G_TABLE[i]
+     - 11:0
+     - RW
+     - min(4095, 128 i)
+     - target gain at granted ratio 128 i
+   * - 0x400 + 4e, e < GAMMA_ENTRIES
+     - GAMMA_R[e]
+     - 9:0 KNOT, 21:10 BASE, 31:22 SLOPE
+     - RW
+     - 0
+     - red gamma entry e
+   * - 0x500 + 4e
+     - GAMMA_G[e]
+     - as GAMMA_R
+     - RW
+     - 0
+     - green gamma entry e
+   * - 0x600 + 4e
+     - GAMMA_B[e]
+     - as GAMMA_R
+     - RW
+     - 0
+     - blue gamma entry e
+
+EXTENT is updated at each accepted end of frame. It reads the extent that the
+blank sequence uses.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - register write and commit in the same core cycle
+     - the commit takes the old pending value; the new one waits for the next
+       commit
+   * - write completed before UPDATE was written, then a start of frame
+     - the write is in the commit
+   * - write in flight (data phase not yet complete) at a start of frame with
+       UPDATE set
+     - order free: the frame uses either the old or the new value, never a mix
+       within one register
+   * - UPDATE written in the cycle of a commit
+     - the commit happens; UPDATE is set again and commits at the next start
+       of frame
+   * - STATUS write 1 to clear and the event in the same cycle
+     - the event wins; the bit stays 1
+   * - start of frame before the blank sequence ends
+     - the sequence stops, OVERRUN is set, gains written so far stay,
+       unreached zones show the fallback gain
+   * - start of frame during the gain sweep after reset
+     - ignored, with every group up to the next start of frame after READY
+   * - core reset during a transfer
+     - the transfer ends with OKAY or ERROR; a write may or may not take
+       effect; later transfers get ERROR until the core leaves reset
+   * - fabric reset during a transfer
+     - the transfer is abandoned; a write may or may not take effect; the core
+       keeps running
+   * - transfer in the first ``hclk`` cycle after ``hresetn`` rises
+     - captured, held with ``hreadyout`` low, then completed normally
+
+Schedule of the blank sequence
+------------------------------
+
+Counted in core cycles from the cycle in which the end-of-frame group is in
+the input port register (Earwig-LPL specification, Schedule constants).
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - value
+   * - ``T_P0``
+     - to be measured
+   * - ``T_SWEEP``
+     - to be measured
+   * - ``T_SCALE``
+     - to be measured
+   * - ``T_PASS``
+     - to be measured
+   * - ``T_END``
+     - to be measured, at most 19,200

@@ -1,0 +1,546 @@
+Earwig-LPL specification
+========================
+
+The local peak-luminance limiter (``lpl``) sits in the timing controller of an
+8K OLED panel, between the scaler and panel compensation. It receives four
+pixels per core cycle, estimates the panel current drawn in each zone of a
+64 x 32 grid, and in the following vertical blank turns those loads into one
+gain per zone under a global current limit and eight rail limits. Every output
+pixel is multiplied by a gain interpolated bilinearly from the zone gains.
+
+The block is one flat hard macro in ASAP7, closed at 1.35 GHz at the slow
+corner (SS, 0.63 V, 100 C) with hold also checked at the fast corner. Ports,
+registers and the outcome of every access are given in the interface
+description (Earwig-LPL interface). This document gives the function, the
+number formats, the pipeline, the vertical blank sequence, the memories, the
+clocks, resets and modes, and the floorplan.
+
+The reference model (``tb/lpl_model.sv``) implements the rules below and
+nothing else. Where this document and the model disagree, this document is
+right and the model is corrected.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - storage
+     - clock
+   * - ``lpl_ahb``
+     - AHB-Lite slave, request and response handshake to the core
+     - request holding register
+     - ``hclk``
+   * - ``lpl_regs``
+     - pending and active settings, commit at frame start, status
+     - flops
+     - ``core_clk``
+   * - ``lpl_estimator``
+     - 12 lanes (4 pixels x 3 colors), gamma lookup, pixel and group current
+     - pending and active gamma tables in flops
+     - ``core_clk``
+   * - ``lpl_zone_acc``
+     - line-segment sums and peaks, read-modify-write of zone statistics
+     - 8 zone banks
+     - ``core_clk``
+   * - ``lpl_alloc``
+     - vertical blank sequence: request and class, global scale, class passes
+       with the rail loop, granted ratio, ratio-to-gain table
+     - rail headroom counters
+     - ``core_clk``
+   * - ``lpl_rate``
+     - gain sweep, rate limit, gain word merge and write, read port for the
+       upsampler
+     - 2 gain banks
+     - ``core_clk``
+   * - ``lpl_upsample``
+     - position counters, vertical then horizontal interpolation of the zone
+       gains
+     - column gain registers
+     - ``core_clk``
+   * - ``lpl_gain``
+     - 12 multiplies of code by gain, round half up, clamp, output register
+     - pipeline
+     - ``core_clk``
+
+Pixels take two paths from the input port register. The output path
+(upsampler, gain stage, output port register) has a fixed latency of 7 cycles.
+The statistics path (estimator, zone accumulator) ends in the zone banks and
+only has to keep up with four pixels per cycle.
+
+SRAMs, clock gates and synchronizers are instantiated only through wrappers
+(``lpl_sram_256x32``, ``lpl_sram_256x64``, ``lpl_clock_gate``, ``lpl_sync``,
+``lpl_reset_sync``). Every flop outside the reset synchronizers has a
+synchronous reset or none, because the ASAP7 scan flops have no asynchronous
+reset.
+
+Video format
+------------
+
+A group is four horizontally adjacent pixels, presented in one cycle with
+``vi_valid`` high. Pixel ``p`` (0 leftmost) occupies ``vi_data[30p+29:30p]``,
+with red in bits 29:20, green in 19:10 and blue in 9:0 of the pixel.
+``vi_sof`` marks the first group of a frame, ``vi_eol`` the last group of each
+line and ``vi_eof`` the last group of the frame, which also carries
+``vi_eol``. Markers are read only with ``vi_valid``. Cycles with ``vi_valid``
+low may occur anywhere.
+
+The block relies on the following properties of its source:
+
+- Every line of a frame has the same length, a multiple of 4 pixels and at
+  least 128 pixels.
+- At least 32 cycles pass between an end-of-frame group and the next
+  start-of-frame group.
+- The vertical blank, from the end-of-frame group to the next start of frame,
+  is at least ``T_END`` cycles (see `Vertical blank sequence`_) for the gains
+  of every zone to be renewed. A shorter blank is legal and is handled as an
+  overrun.
+
+The output repeats the input's valid and markers 7 cycles later, with every
+code multiplied by its gain. In a cycle with ``vo_valid`` low, ``vo_sof``,
+``vo_eol``, ``vo_eof`` and ``vo_data`` are 0.
+
+After a core reset, groups are ignored (not output and not counted) until the
+first start-of-frame group that arrives once the gain sweep has finished
+(``STATUS.READY`` is 1). From that group on every valid group is accepted.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - pixel code
+     - 10 bits unsigned per color
+   * - gamma entry
+     - knot code 10 bits, linear base 12 bits, slope u4.6 (10 bits)
+   * - subpixel linear current
+     - 12 bits, saturating at 4095
+   * - pixel current
+     - 14 bits, sum of three subpixels
+   * - group current
+     - 16 bits, sum of four pixels
+   * - segment sum
+     - 24 bits, saturating
+   * - zone statistic word
+     - load 22 bits (saturating) in bits 21:0, peak code 10 bits in 31:22
+   * - boost, granted ratio, target gain, gain, fallback gain, STEP
+     - unsigned 1.11, 12 bits
+   * - request, scaled request, grant
+     - 24 bits, load units
+   * - rail limit, headroom, global limit
+     - 32 bits, load units
+   * - global sum
+     - 35 bits
+   * - global scale
+     - unsigned 1.16, 17 bits, at most 1.0
+   * - interpolation weight, HSTEP, VSTEP
+     - unsigned 0.12, 12 bits
+
+In the formulas below ``>>`` is a shift toward minus infinity, ``div`` is
+integer division of non-negative numbers, and ``min`` and ``max`` have their
+usual meaning.
+
+Current estimate
+----------------
+
+Each color has its own table of ``GAMMA_ENTRIES`` entries. For a code ``c`` of
+that color the segment ``e`` is the highest entry index whose knot is at or
+below ``c``. Entry 0 always qualifies and its knot is read as 0, wherever it
+is used. Knots need not ascend. The linear current is::
+
+    lin = min(4095, base[e] + (((c - knot[e]) * slope[e]) >> 6))
+
+The pixel current is the sum of the red, green and blue linear currents, and
+the group current the sum of its four pixel currents. The group peak is the
+largest of the twelve codes of the group.
+
+Zone statistics
+---------------
+
+``ZONE_W`` (pixels, a multiple of 8 and at least 16) and ``ZONE_H`` (lines,
+at least 2) set the zone size. Lines are counted from 0 at the start of
+frame, and pixels from 0 at the start of each line. A group whose first pixel
+is ``x`` on line ``y`` lies in zone column ``min(63, x div ZONE_W)`` and zone
+row ``min(31, y div ZONE_H)``. All four pixels of a group lie in one zone
+because ``ZONE_W`` is a multiple of 8.
+
+A line segment is the run of groups of one line in one zone. Its sum is the
+sum of the group currents, saturating at 2^24 - 1, and its peak the largest
+group peak. At the end of a segment (the group before the zone column
+changes, or the end of line) the zone word is updated::
+
+    first = (y == row * ZONE_H)            # first line of the zone row
+    load  = min(2^22 - 1, (first ? 0 : load) + (segment_sum >> LOAD_SHIFT))
+    peak  = max(first ? 0 : peak, segment_peak)
+
+For rows 0 to 30 ``first`` holds on the first line of the row. Row 31 takes
+every line from ``31 * ZONE_H`` on, so only line ``31 * ZONE_H`` is first.
+
+The accumulator records for the frame the highest zone column reached on any
+line (``LAST_COL``) and the row of the last line (``LAST_ROW``). A group with
+``x >= 64 * ZONE_W`` sets the sticky ``STATUS.LONG_LINE``, and a line with
+``y >= 32 * ZONE_H`` sets ``STATUS.EXTRA_LINES``.
+
+Choice of LOAD_SHIFT
+~~~~~~~~~~~~~~~~~~~~
+
+A full-white zone draws at most ``ZONE_W * ZONE_H * 3 * 4095`` before the
+shift. With the panel's 120 x 135 zones that is 199.0 million, which needs 28
+bits. LOAD_SHIFT must satisfy::
+
+    ZONE_W * 3 * 4095 * ZONE_H >> LOAD_SHIFT  <  2^22
+
+so the smallest usable value is ``ceil(log2(ZONE_W * ZONE_H * 12285 / 2^22))``,
+which is 6 for 120 x 135 zones (3.11 million, 74% of the 22-bit range). A
+smaller value saturates bright zones and understates their load. A larger
+one loses resolution in dark zones, where the request is then truncated to 0.
+
+Vertical blank sequence
+-----------------------
+
+The sequence starts on every accepted end-of-frame group and processes the
+statistics of the frame that just ended with the settings that were active
+in it. It is one fixed schedule, counted from cycle ``t_e``, the cycle in
+which the end-of-frame group is in the input port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles (from ``t_e``)
+   * - flush of the statistics path into the zone banks
+     - up to ``T_P0``
+   * - pass 0: request of every zone, global sum, gain sweep
+     - ``T_P0`` to about ``T_P0 + 2,048``
+   * - global scale and fallback gain valid
+     - ``T_SCALE``
+   * - passes 1 to 8, class 0 first, raster order
+     - zone writes from ``T_PASS`` to ``T_PASS + 8 * 2,048``
+   * - sequence ends
+     - ``T_END``
+
+The constants are properties of the implementation and are given in
+`Schedule constants`_. A line has at least 1,920 cycles at 7,680 pixels with
+no horizontal blank, so a 10-line vertical blank is at least 19,200 cycles.
+
+Per-zone request and class
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Zone ``z = r * 64 + c`` is read from its zone word in every pass. A zone with
+``c > LAST_COL`` or ``r > LAST_ROW`` is taken as load 0 and peak 0, so zones
+that the frame did not cover carry no old or power-up data into the
+sequence. Then::
+
+    avg   = min(1023, load >> AVG_SHIFT)
+    index = avg == 0 ? (peak == 0 ? 0 : 31) : min(31, (4 * peak) div avg)
+    boost = CURVE[index].BOOST
+    class = CURVE[index].CLASS
+    req   = (load * boost) >> 11
+
+Pass 0 and the global scale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pass 0 adds the requests of all 2,048 zones into a 35-bit sum. Then::
+
+    scale = sum <= GLOBAL_LIMIT ? 65536 : (GLOBAL_LIMIT * 65536) div sum
+
+The fallback gain of the blank is ``R2G(scale >> 5)``.
+
+Class passes and the rail loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before pass 1 each rail headroom ``H[i]`` is loaded with ``RAIL_LIMIT[i]``.
+Pass ``k`` (1 to 8) visits all zones in raster order and grants every zone of
+class ``k - 1``::
+
+    sreq  = (req * scale) >> 16
+    rail  = RAIL_MAP[c]
+    grant = min(sreq, H[rail])
+    H[rail] = H[rail] - grant
+
+The select, compare, subtract and write-back of ``H`` complete in one cycle,
+so that the next zone, which may be on the same rail, sees the headroom left
+by this one. The granted current ratio is::
+
+    ratio = load == 0     ? scale >> 5
+          : grant == sreq ? min(4095, (boost * scale) >> 16)
+          :                 min(4095, (grant * 2048) div load)
+
+A zone with no load takes the global scale, so that a boost does not spread
+into its neighbours through the interpolation. A zone whose rail did not cut
+its request takes its boost times the scale directly. Dividing the grant by
+the load would round a small request to 0 in load units and turn a dim zone
+black. Only rail-limited zones use the divider.
+
+Ratio to gain
+~~~~~~~~~~~~~
+
+The allocator budgets current, while the gain stage scales codes, so the
+granted ratio passes through a programmed table, the inverse of the panel
+transfer, of 33 knots at ratios ``0, 128, ... 4096``::
+
+    R2G(v) = T[i] + (((T[i + 1] - T[i]) * f + 64) >> 7),   i = v >> 7, f = v & 127
+
+with ``T[i] = R2G_TABLE[i]``. The result is the zone's target gain.
+
+Rate limit
+~~~~~~~~~~
+
+The rate limiter moves the stored gain ``g`` of the zone toward the target::
+
+    g = g + max(-STEP, min(STEP, target - g))
+
+and stores it with the written flag set.
+
+Gain slots, sweep and fallback
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each 16-bit gain slot holds the gain in bits 11:0 and the written flag in bit
+12; bits 15:13 are 0. The upsampler uses a slot's gain only if its written
+flag is 1 and the last blank finished pass 0. Otherwise it uses the fallback
+gain. The fallback gain is the fallback of the last blank that finished pass
+0, or unity (0x800) when the last blank did not finish pass 0 or when no
+blank has run since reset.
+
+During pass 0, while the banks are not otherwise used, the gain sweep reads
+every gain word and writes it back with every written flag cleared. A slot
+whose gain was not displayed in the last frame (its flag was 0, or the last
+blank did not finish pass 0) is given the fallback gain that the last frame
+displayed. Every slot then holds the gain that was on the panel, so the rate
+limiter starts from it, and a zone that the next passes do not reach falls
+back to the new fallback gain.
+
+Overrun
+~~~~~~~
+
+A start-of-frame group that arrives before ``T_END`` stops the sequence and
+sets the sticky ``STATUS.OVERRUN``. No zone bank read and no gain bank write
+of the sequence happens in or after the cycle ``t_s`` in which that group is
+in the input port register. The gains already written stay. A gain word
+whose write falls at or after ``t_s`` keeps its old contents, so the zones in
+it keep their swept value and a written flag of 0. Pass 0 counts as
+finished when ``t_s > t_e + T_SCALE``.
+
+Schedule constants
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event (cycle from ``t_e``)
+     - constant
+   * - sweep write of gain word ``a`` (both banks, 0 to 255)
+     - ``T_SWEEP + 2 * a``
+   * - global scale and fallback gain valid
+     - ``T_SCALE``
+   * - write of gain word ``j = z >> 2`` in pass ``k``
+     - ``T_PASS + (k - 1) * 2048 + 4 * j``
+   * - end of sequence
+     - ``T_END``
+
+The values of the implementation are measured by the testbench and kept in
+the model; they are listed in the interface description.
+
+Interpolation spill
+~~~~~~~~~~~~~~~~~~~
+
+Bilinear interpolation gives each pixel a gain between the smallest and the
+largest of the four surrounding zone gains. A zone therefore draws at most
+its load times the largest granted ratio among itself and its eight
+neighbours, mapped through the panel transfer. The excess over the grant is
+at most ``max_neighbour_ratio / own_ratio - 1`` of the grant. With boosts of
+at most 2.0 and a rail that cuts one zone to 0.5 beside neighbours at 1.0,
+that is up to 100% of that zone's grant, but only on the pixels nearer the
+neighbour's centre. Because zero-load zones take the global scale, the bound
+is set by lit neighbours. GLOBAL_LIMIT and RAIL_LIMIT should be programmed
+with that margin on the panel's true limits; STEP limits how fast a
+neighbour's gain can change.
+
+Pixel output path
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - input port register at the west edge
+   * - 1
+     - position counters, zone column and horizontal phase
+   * - 2
+     - transit toward the east, horizontal weights
+   * - 3
+     - horizontal interpolation, partial products in carry-save form
+   * - 4
+     - carry-propagate add, round half up to 1.11
+   * - 5
+     - code times gain (12 lanes), carry-save form with the rounding constant
+   * - 6
+     - carry-propagate add and clamp
+   * - 7
+     - output port register at the east edge
+
+The latency from the input port register to the output port register is 7
+cycles whatever the valid pattern. Markers and valid travel with the data.
+
+Gain of a pixel
+~~~~~~~~~~~~~~~
+
+Zone gains ``G[r][c]`` are the slot gains after the fallback rule. For line
+``y``, with ``hh = ZONE_H div 2``::
+
+    y <  hh:  rt = 0, rb = 0, wv = 0
+    y >= hh:  rt = min(31, (y - hh) div ZONE_H)
+              dv = (y - hh) - rt * ZONE_H
+              rb = min(rt + 1, 31)
+              wv = min(4095, dv * VSTEP)
+
+and the vertically interpolated column gain is
+``V[c] = interp(G[rt][c], G[rb][c], wv)``. For pixel ``x``, with
+``hw = ZONE_W div 2``::
+
+    x <  hw:  cl = 0, cr = 0, wh = 0
+    x >= hw:  cl = min(63, (x - hw) div ZONE_W)
+              dh = (x - hw) - cl * ZONE_W
+              cr = min(cl + 1, 63)
+              wh = min(4095, dh * HSTEP)
+
+and the pixel's gain is ``interp(V[cl], V[cr], wh)``, where::
+
+    interp(a, b, w) = a + (((b - a) * w + 2048) >> 12)
+
+rounds half up and stays between ``a`` and ``b``. Software sets
+``HSTEP = 4096 div ZONE_W`` and ``VSTEP = 4096 div ZONE_H``. Because ``hw``
+is a multiple of 4, the four pixels of a group share ``cl`` and ``cr``.
+
+Output code
+~~~~~~~~~~~
+
+With ENABLE at 1 each code becomes ``min(1023, (code * gain + 1024) >> 11)``.
+With ENABLE at 0 the gain is 0x800 and every code passes unchanged. The
+statistics path and the blank sequence run whatever ENABLE is.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - contents
+     - address
+   * - 8 zone banks
+     - ``fakeram7_256x32``
+     - zone statistic word
+     - bank ``c mod 8``, word ``r * 8 + c div 8``
+   * - 2 gain banks
+     - ``fakeram_256x64``
+     - four gain slots, slot ``c mod 4`` in bits ``16 * (c mod 4) + 15`` down
+       to ``16 * (c mod 4)``
+     - bank ``r mod 2``, word ``(r div 2) * 16 + c div 4``
+
+The zone banks are written by the accumulator in active video and read by
+the allocator in the blank. Each bank sees a segment end at most every 32
+cycles, since lines are at least 32 groups long and neighbouring columns
+use other banks. The gain banks are read by the upsampler in active video,
+and read and written by the sweep and the rate limiter in the blank. Row
+parity banking lets the upsampler read both rows of a line in one cycle.
+
+After a core reset a sweep writes 0x0800 (gain unity, written flag 0) to
+every slot of both gain banks, one word of each bank a cycle, before
+``STATUS.READY`` is set. The zone banks are not cleared: only words that
+the frame covered are read as data.
+
+Both macros have a typical-only Liberty view, so every figure that depends
+on them is an estimate and carries a 10% derate. During scan shift the chip
+enables are held low.
+
+Configuration and commit
+------------------------
+
+Register writes go to pending copies. Writing 1 to ``CTRL.UPDATE`` requests a
+commit. When an accepted start-of-frame group is in the input port register
+and UPDATE is set, every active setting loads from its pending copy in that
+cycle, and UPDATE clears. The start-of-frame group and everything after it
+use the new settings: its position and weights, its lookups, the statistics
+gathered in the frame and the blank that follows. Because at least 32 cycles
+separate the end of one frame from the start of the next, no group of the
+previous frame is still in a stage that reads a setting.
+
+A write that the core applies in the cycle of a commit goes to the pending
+copy after the commit has read it, and so waits for the next commit. A write
+that completed on the bus before UPDATE was written is always in the commit.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - uncertainty (setup, hold)
+     - domain
+   * - ``core_clk``
+     - 740.7 ps
+     - 10 ns
+     - 20 ps, 8 ps
+     - pixel path, tables, allocator, memories
+   * - ``hclk``
+     - 5 ns
+     - 10 ns
+     - 150 ps, 8 ps
+     - AHB-Lite slave only
+
+The two clocks are asynchronous. The crossings are one request word (address,
+write data, direction) held stable under a toggle, one response word held
+stable under a second toggle, and two-flop synchronizers for both toggles and
+for each domain's view of the other's reset. Crossing paths are bounded with
+set_max_delay, never removed by clock groups.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``hresetn`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain. ``hresetn`` must rise synchronously to ``hclk``, as AHB requires; the
+slave's address-phase capture takes its reset straight from the port, so a
+transfer in the first cycle after ``hresetn`` rises is captured and held with
+``hreadyout`` low until the rest of the slave has left reset.
+
+A core reset alone returns every core register and setting to its reset
+value, clears the status, stops any blank sequence, runs the gain sweep and
+holds video off until the first start of frame after the sweep. While the
+fabric domain sees the core in reset the slave answers every transfer with
+an ERROR response and drops writes. A transfer in flight when the core reset
+is asserted ends with ERROR or OKAY, and its write may or may not take
+effect.
+
+A fabric reset alone resets the slave. The core keeps its settings and keeps
+processing video. A write in flight when ``hresetn`` is asserted may or may
+not take effect.
+
+Each reset must be held low for at least 20 ns (four ``hclk`` periods and 27
+``core_clk`` periods at the functional frequencies). That covers both
+synchronizers and clears both sides of the request and response handshake.
+
+Modes
+~~~~~
+
+In ``func``, ``scan_en`` and ``scan_mode`` are 0 by case analysis. In
+``shift``, both clock ports run at 100 MHz, ``scan_mode`` is 1 and
+``scan_en`` is timed as an input. ``scan_mode`` bypasses both reset
+synchronizers, so the reset ports control every flop during test. There are
+16 chains (``scan_in[15:0]``, ``scan_out[15:0]``); chain 15 holds the fabric
+domain, so no chain mixes clocks. Clock gates are ICG cells with their test
+enable on ``scan_en``.
+
+The block is one flat level, so timing across a hierarchy does not arise.
