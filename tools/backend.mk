@@ -1,0 +1,83 @@
+BUILD_DIR ?= build/lpl
+
+.DELETE_ON_ERROR:
+BACKEND_FUNC_SDC ?= constraints/lpl_func.sdc
+BACKEND_SHIFT_SDC ?= constraints/lpl_shift.sdc
+BACKEND_THREADS := 8
+BACKEND_CPUS := 0-7
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+# stage stamps, where the root Makefile does not give them
+ifndef content_hash
+content_hash = $(shell { printf '%s\n' '$(2)'; cat $(1); } | sha256sum | cut -c1-16)
+
+$(BUILD_DIR)/stamps/%:
+	mkdir -p $(@D)
+	rm -f $(@D)/$(basename $*).*
+	touch $@
+endif
+
+# Each stage hashes its own files and the hash of the stage before it. Without
+# the placement stage's hash, as on a copied placement, the placed database
+# itself is hashed.
+ifdef PLACE_HASH
+BACKEND_UPSTREAM := PLACE=$(PLACE_HASH)
+else
+BACKEND_UPSTREAM := PLACE=$(shell cat $(BUILD_DIR)/3_place.odb 2>/dev/null | sha256sum | cut -c1-16)
+endif
+BACKEND_SETTINGS := THREADS=$(BACKEND_THREADS) $(shell $(LAYPNR) -version)
+BACKEND_COMMON := tools/backend.mk flow/settings.tcl flow/backend_settings.tcl \
+  $(BACKEND_FUNC_SDC) $(BACKEND_SHIFT_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+CTS_HASH := $(call content_hash,$(BACKEND_COMMON) flow/cts.tcl flow/clock_report.tcl,$(BACKEND_SETTINGS) $(BACKEND_UPSTREAM))
+ROUTE_HASH := $(call content_hash,$(BACKEND_COMMON) flow/route.tcl flow/clock_report.tcl,$(BACKEND_SETTINGS) CTS=$(CTS_HASH))
+FINAL_HASH := $(call content_hash,$(BACKEND_COMMON) scripts/clock_slew.tcl,ROUTE=$(ROUTE_HASH) $(shell $(OPENROAD) -version))
+GDS_HASH := $(call content_hash,tools/backend.mk flow/stream.py,ROUTE=$(ROUTE_HASH))
+FINAL_PICTURE_HASH := $(call content_hash,tools/backend.mk flow/settings.tcl flow/backend_settings.tcl flow/picture.tcl,ROUTE=$(ROUTE_HASH) $(shell $(OPENROAD) -version))
+
+backend_environment = LAYOUT_BUILD_DIR=$(BUILD_DIR) LAYOUT_SDC=$(BACKEND_FUNC_SDC) LAYOUT_SHIFT_SDC=$(BACKEND_SHIFT_SDC)
+backend_pinned = taskset -c $(BACKEND_CPUS) /usr/bin/time -f '%e s, %M kB peak'
+
+# run_backend: log name, command
+define run_backend
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@$(backend_environment) $(backend_pinned) -o $(BUILD_DIR)/reports/$(1)_time.txt $(2) \
+	  > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+	@echo "$(1): $$(cat $(BUILD_DIR)/reports/$(1)_time.txt)"
+endef
+
+.PHONY: cts route final gds picture
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/6_final.odb
+final: $(BUILD_DIR)/reports/clock_slew.rpt
+gds: $(BUILD_DIR)/6_final.gds
+picture: $(BUILD_DIR)/reports/final.png
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/stamps/cts.$(CTS_HASH) | $(BUILD_DIR)/3_place.odb
+	$(call run_backend,4_cts,$(LAYPNR) -threads $(BACKEND_THREADS) -no_splash -exit flow/cts.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/route.$(ROUTE_HASH) | $(BUILD_DIR)/4_cts.odb
+	$(call run_backend,5_route,$(LAYPNR) -threads $(BACKEND_THREADS) -no_splash -exit flow/route.tcl)
+
+# clock slew at every corner of both modes, one session each
+$(BUILD_DIR)/reports/clock_slew.rpt: $(BUILD_DIR)/stamps/final.$(FINAL_HASH) | $(BUILD_DIR)/6_final.odb
+	rm -f $@ $@.part
+	@for mode in func shift; do \
+	  case $$mode in func) sdc=$(BACKEND_FUNC_SDC);; shift) sdc=$(BACKEND_SHIFT_SDC);; esac; \
+	  for corner in ss tt ff; do \
+	    MODE=$$mode CORNER=$$corner SDC=$$sdc $(backend_environment) taskset -c $(BACKEND_CPUS) \
+	      $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -no_splash -exit scripts/clock_slew.tcl \
+	      > $(BUILD_DIR)/logs/6_clock_slew_$${mode}_$$corner.log 2>&1; \
+	    status=$$?; grep '^clock_slew:' $(BUILD_DIR)/logs/6_clock_slew_$${mode}_$$corner.log >> $@.part; \
+	    [ $$status -eq 0 ] || { tail -20 $(BUILD_DIR)/logs/6_clock_slew_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	mv $@.part $@
+	@cat $@
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/stamps/gds.$(GDS_HASH) | $(BUILD_DIR)/6_final.odb
+	$(call run_backend,6_stream,$(PYTHON_EXE) flow/stream.py)
+
+$(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/stamps/final_picture.$(FINAL_PICTURE_HASH) | $(BUILD_DIR)/6_final.odb
+	$(call run_backend,6_picture,env QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -no_splash -exit flow/picture.tcl)

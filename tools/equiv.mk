@@ -1,0 +1,43 @@
+EQUIV_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+EQUIV_MACROS := $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x64.lib
+EQUIV_VERDICT := $(BUILD_DIR)/equiv/verdict.txt
+
+EQUIV_INPUTS := tools/equiv.mk $(RTL_FILES)
+EQUIV_SETTINGS := SYNTH=$(SYNTH_HASH) $(shell eqcheck --version)
+EQUIV_HASH := $(call content_hash,$(EQUIV_INPUTS),$(EQUIV_SETTINGS))
+
+.PHONY: equiv
+equiv: $(EQUIV_VERDICT)
+
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder behind build/ with its inputs one level down.
+$(EQUIV_VERDICT): $(BUILD_DIR)/stamps/equiv.$(EQUIV_HASH) | $(SYNTH_NETLIST)
+	rm -rf $(BUILD_DIR)/equiv
+	mkdir -p $(BUILD_DIR)/equiv/in $(BUILD_DIR)/logs
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(EQUIV_MACROS)) \
+	  -G GAMMA_ENTRIES=$(GAMMA_ENTRIES) --findings $(BUILD_DIR)/equiv/in/ref.findings \
+	  -o $(BUILD_DIR)/equiv/in/ref.v $(RTL_FILES) > $(BUILD_DIR)/logs/equiv_ref.log 2>&1
+	cp $(SYNTH_NETLIST) $(BUILD_DIR)/equiv/in/net.v
+	cp -r $(BUILD_DIR)/synth_hints $(BUILD_DIR)/equiv/in/hints
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$$(printf "'%s', " $(EQUIV_LIBS) $(EQUIV_MACROS) | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'hclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: 8"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(BUILD_DIR)/equiv/job.yaml
+	cd $$(realpath $(BUILD_DIR)/equiv) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	  || { tail -20 eqcheck.out; exit 1; }
+	grep 'Verdict:' $(BUILD_DIR)/equiv/eqcheck.out | tee $@
