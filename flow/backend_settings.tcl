@@ -1,0 +1,80 @@
+source [file join [file dirname [info script]] settings.tcl]
+set results $build_dir
+set reports $report_dir
+set func_sdc $sdc_file
+set shift_sdc [expr {[info exists ::env(LAYOUT_SHIFT_SDC)] ? $::env(LAYOUT_SHIFT_SDC) : "constraints/lpl_shift.sdc"}]
+
+# libraries at every corner
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set corner_tags {ss SS tt TT ff FF}
+
+proc corner_libraries {corner} {
+    set folder $::platform_dir/lib/NLDM
+    set tag [dict get $::corner_tags $corner]
+    set files {}
+    foreach flavor {RVT LVT SLVT} {
+        foreach group {AO OA SIMPLE} { lappend files $folder/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_211120.lib.gz }
+        lappend files $folder/asap7sc7p5t_INVBUF_${flavor}_${tag}_nldm_220122.lib.gz
+        lappend files $folder/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
+    }
+    # the macros have a typical view only, read at every corner
+    foreach master $::macro_masters { lappend files $folder/$master.lib }
+    return $files
+}
+
+proc read_design {database} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+    define_corners {*}[dict keys $::corner_tags]
+    foreach corner [dict keys $::corner_tags] {
+        foreach file [corner_libraries $corner] { read_liberty -corner $corner $file }
+    }
+    read_db $database
+}
+
+# The shift mode is timed beside the functional one so that hold is repaired
+# on the scan paths, which the functional mode disables.
+proc read_modes {} {
+    read_sdc -mode func $::func_sdc
+    read_sdc -mode shift $::shift_sdc
+    foreach corner {ss ff} { define_scene shift_$corner -mode shift -liberty [corner_libraries $corner] }
+    set_mode func
+}
+set func_scenes {ss tt ff}
+set core_clock_port core_clk
+set other_clock_ports {hclk}
+set input_port_pattern vi_*
+set output_port_pattern vo_*
+
+# cells
+# Fill goes in after detailed routing, so it has no decap cells, whose metal
+# could break spacing to the wires.
+set fill_cells [concat {*}[lmap flavor {R L SL} { list FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor }]]
+
+# clock tree
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_trunk_cell BUFx12f_ASAP7_75t_L
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_tap_columns 8
+set clock_tap_rows 1
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 12
+set clock_balance_rounds 10
+set clock_balance_sample 40
+set clock_pins_per_net 8
+set clock_ps_per_um 1.0
+set clock_sram_cell BUFx6f_ASAP7_75t_L
+set sram_buffer_delay 20
+set sram_clock_advance 20
+set clock_max_slew 50
+
+# repair
+set repair_setup_margin 10
+set repair_hold_margin 15
+
+# routing
+set signal_layers M1-M7
+set layer_adjustments {M1 0.5 M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+
+# picture
+set picture_width 1200

@@ -1,0 +1,80 @@
+set design lpl
+set thread_count 8
+
+# inputs and outputs
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(LAYOUT_BUILD_DIR)] ? $::env(LAYOUT_BUILD_DIR) : "build/lpl"}]
+set report_dir $build_dir/reports
+set netlist_file [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "$build_dir/1_synth.v"}]
+set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/lpl_func.sdc"}]
+
+# libraries
+set threshold_flavors {L R SL}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavor $threshold_flavors {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+set macro_masters {fakeram7_256x32 fakeram_256x64}
+set slow_libs {}
+foreach flavor {LVT RVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavor]
+  }
+}
+foreach master $macro_masters {
+  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# floorplan
+set core_utilization 0.63
+set core_aspect 0.5
+set core_margin 1.08
+set zone_channel 6.0
+set gain_channel 10.0
+set macro_halo_x [expr {max($zone_channel, $gain_channel) / 2}]
+set macro_halo_y 2.16
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_band_margin 4.0
+set center_pins {core_clk hclk core_rst_n hresetn}
+set center_pin_span 30.0
+
+# scan
+set scan_chain_count 16
+set core_clock core_clk
+set fabric_clock hclk
+set synchronizer_first_stage {\.stage1(\\?\[[0-9]+\\?\])?(\$.*)?$}
+set scan_column_width 4.0
+
+# power grid
+set rail_width 0.018
+set strap_width_m5 0.216
+set strap_pitch_m5 5.4
+set strap_width_m6 0.288
+set strap_pitch_m6 10.8
+set mesh_width 1.6
+set mesh_pitch_m8 10.8
+set mesh_pitch_m9 10.8
+set cut_pitch_m5_m8 0.078
+set cut_pitch_m8_m9 0.114
+set macro_grid_halo 1.0
+set sram_strap_pitch 4.0
+set mesh_resistance_m8 8.4e-3
+set mesh_resistance_m9 8.9e-3
+set sram_power {fakeram7_256x32 0.003 fakeram_256x64 0.005}
+set supply_voltage 0.63
+
+# placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set setup_margin 0.0
+set min_routing_layer M2
+set max_routing_layer M7
+set place_density 0.70
+set clock_wire_layer M5
+set rail_loop_pattern {u_alloc.headroom*}
+set report_path_count 20
