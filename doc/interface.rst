@@ -283,12 +283,12 @@ the input port register (Earwig-LPL specification, Schedule constants).
    * - constant
      - value
    * - ``T_P0``
-     - to be measured
+     - 32
    * - ``T_SWEEP``
-     - to be measured
+     - 35
    * - ``T_SCALE``
-     - to be measured
+     - 2,110
    * - ``T_PASS``
-     - to be measured
+     - 2,125
    * - ``T_END``
-     - to be measured, at most 19,200
+     - 18,506

@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work began, against the requirements
+alone, by working concrete cases through it. The table keeps each fault that
+was shown with a failing case, the change that followed, and the testbench
+run or flow run that covers it. Findings R1 to R11 came from the first review
+of the plan. S1 to S5 came from a second reading of the plan and were each
+checked against the specification as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Budgets are currents but the gain scales codes. Full white with a 2.2
+       power law and a limit at 40% of the load gives gain 0x333 and draws 13%
+       of full-white current instead of 40%.
+     - high
+     - Boost, grant and ratio are current ratios. A programmed ratio-to-gain
+       table turns the granted ratio into the target gain.
+     - ``test=rails``, ``test=workload``
+   * - R2
+     - Two zones of one gain word both read it before either writes, so the
+       second write restores the first zone's old gain.
+     - high
+     - Each gain word is read once at its first zone, its four slots are
+       merged in a holding register and it is written once after the fourth.
+     - ``test=workload``, ``test=rails``
+   * - R3
+     - A 24-bit rail limit holds about five full-white zones at LOAD_SHIFT 6,
+       so the rest of an 8-column rail is granted 0.
+     - high
+     - Rail limits and headroom are 32 bits; the rail loop is timed at that
+       width. LOAD_SHIFT is derived from the zone size.
+     - ``test=rails``; rail-loop slack in every placement run
+   * - R4
+     - A commit at end of frame grants one frame's loads against another
+       setting's limits and switches tables under groups in flight.
+     - medium
+     - Commit at start of frame; a commit governs that frame's pixels,
+       statistics and the following blank.
+     - ``test=commit``
+   * - R5
+     - A one-cycle 10 x 12 multiply with its add misses the SS period.
+     - medium
+     - Both multiplies end their first cycle in carry-save form and add in the
+       next; the latency stays 7.
+     - placement timing runs
+   * - R6
+     - A one-cycle gamma commit from the south centre needs over 3,000 wires
+       across the west band.
+     - medium
+     - Each colour's pending table sits beside its active table in the
+       estimator; only the register write bus crosses.
+     - placement congestion map
+   * - R7
+     - A short blank cuts the last pass at the same zone every frame, so the
+       same zones keep an old boost.
+     - medium
+     - Written flags in the gain slots, a fallback gain for unwritten slots,
+       row 0 read at every start of frame, sticky overrun status.
+     - ``test=overrun``
+   * - R8
+     - Long lines and extra lines wrap into other zones.
+     - medium
+     - Zone column and row saturate at 63 and 31; status bits record it.
+     - ``test=geometry``
+   * - R9
+     - A black zone beside a limited white zone keeps gain 1.0 and spills
+       current into it through the interpolation.
+     - medium
+     - Zones with no load take the global scale. The specification bounds the
+       remaining spill.
+     - ``test=dark``
+   * - R10
+     - Small frames with a short blank never finish a sequence; zone width 4
+       puts interpolation centres inside a group.
+     - low
+     - The blank is specified in cycles; zone width is a multiple of 8 and at
+       least 16.
+     - every testbench run uses full blanks of at least ``T_END`` cycles
+   * - R11
+     - GAMMA_ENTRIES could be raised to reach a cell count.
+     - low
+     - None needed. GAMMA_ENTRIES is the requirements' own parameter; it is
+       set within 8 to 40 after the first synthesis.
+     - synthesis runs recorded in the run table
+   * - S1
+     - A dim zone's scaled request is below one load unit, so grant divided by
+       load gives ratio 0 and the zone turns black, while a black zone gets
+       the global scale.
+     - high
+     - A zone whose rail does not cut its request takes boost times scale as
+       its ratio; only rail-limited zones divide grant by load.
+     - ``test=dark``
+   * - S2
+     - Zone words that the picture no longer covers keep old loads and are
+       added into the global sum in every frame.
+     - high
+     - The accumulator records the frame's last column and row; the allocator
+       reads zones beyond them as load 0 and peak 0.
+     - ``test=geometry``
+   * - S3
+     - A transfer in the first cycle after ``hresetn`` rises is missed by
+       address-phase flops still held by the reset synchronizer.
+     - medium
+     - ``hresetn`` is released synchronously; the address-phase capture takes
+       its reset from the port and holds the transfer with ``hreadyout`` low
+       until the slave is out of reset.
+     - ``test=fabric_reset``
+   * - S4
+     - With one parity bit, a zone missed by two short blanks in a row takes
+       a two-frame-old gain as new.
+     - medium
+     - Written flags are cleared by the sweep in pass 0 of every blank; a
+       blank that does not finish pass 0 makes every slot use the fallback.
+     - ``test=overrun``
+   * - S5
+     - After a short blank the rate limiter starts from the stored gain, not
+       from the fallback that was displayed, and jumps.
+     - medium
+     - The pass-0 sweep writes the displayed fallback into every stale slot
+       before the class passes.
+     - ``test=overrun``
