@@ -26,3 +26,4 @@ $(BUILD_DIR)/stamps/%: | $(BUILD_DIR)
 include tools/synth.mk
 include tools/equiv.mk
 -include tools/layout.mk
+-include tools/backend.mk

@@ -209,8 +209,13 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
             set driver [get_property [lindex [get_pins -of_objects [get_nets $input] -filter "direction == output"] 0] instance]
             if {[get_full_name $driver] eq "core_clk_entry"} continue
             dict set adjusted $net earlier
+            set upper [get_full_name [get_nets -of_objects [get_pins [get_full_name $driver]/A]]]
             disconnect_pin $input $buffer/A
-            connect_pin [get_full_name [get_nets -of_objects [get_pins [get_full_name $driver]/A]]] $buffer/A
+            connect_pin $upper $buffer/A
+            # The tap moves halfway to its new driver, so that neither of its wires runs long.
+            lassign [location [lindex [get_pins -of_objects [get_nets $upper] -filter "direction == output"] 0]] driver_x driver_y
+            lassign [location [get_pins $buffer/Y]] x y
+            place_inst -name $buffer -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
             incr changes
         }
     }

@@ -133,7 +133,9 @@ if {[llength $zone_banks] != 8 || [llength $gain_banks] != 2} {
 set zone_width [expr {double([[$db findMaster fakeram7_256x32] getWidth]) / $dbu}]
 set gain_width [expr {double([[$db findMaster fakeram_256x64] getWidth]) / $dbu}]
 set macro_height [expr {double([[$db findMaster fakeram7_256x32] getHeight]) / $dbu}]
-set macro_y [expr {$core_uy - $macro_height}]
+# The macros' M4 pins sit on a 0.048 um grid from their origin, so the row is lowered onto the
+# M4 tracks; otherwise the router finds no access to them.
+set macro_y [expr {floor(($core_uy - $macro_height - $pin_track_offset + 0.060) / $pin_track_pitch + 1e-6) * $pin_track_pitch + $pin_track_offset - 0.060}]
 
 # bank pairs, the west one mirrored, pins facing a shared channel
 set report [open $report_dir/floorplan_macros.rpt w]
