@@ -13,7 +13,7 @@ module lpl_gamma_table #(
   output logic [ENTRIES*32-1:0] active
 );
 
-  logic [31:0] pending [ENTRIES];
+  logic [ENTRIES-1:0][31:0] pending;
 
   // the gates open during reset so that the synchronous reset reaches every entry
   logic active_enable;
@@ -34,12 +34,16 @@ module lpl_gamma_table #(
       .gated_clk   (pending_clk)
     );
 
+    logic [31:0] pending_entry;
+
     always_ff @(posedge pending_clk) begin
       if (rst)
-        pending[e] <= '0;
+        pending_entry <= '0;
       else
-        pending[e] <= write_data;
+        pending_entry <= write_data;
     end
+
+    assign pending[e] = pending_entry;
 
     lpl_clock_gate u_active_gate (
       .clk         (clk),

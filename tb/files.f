@@ -1,0 +1,2 @@
+tb/lpl_model.sv
+tb/lpl_tb.sv
