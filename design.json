@@ -67,6 +67,7 @@
       "+test=reset_mid",
       "+test=reset_sweep",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=schedule"
     ]
   },

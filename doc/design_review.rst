@@ -70,14 +70,14 @@ checked against the specification as it then stood.
      - Long lines and extra lines wrap into other zones.
      - medium
      - Zone column and row saturate at 63 and 31; status bits record it.
-     - ``test=geometry``
+     - ``test=extent``
    * - R9
      - A black zone beside a limited white zone keeps gain 1.0 and spills
        current into it through the interpolation.
      - medium
      - Zones with no load take the global scale. The specification bounds the
        remaining spill.
-     - ``test=dark``
+     - ``test=dim``
    * - R10
      - Small frames with a short blank never finish a sequence; zone width 4
        puts interpolation centres inside a group.
@@ -98,14 +98,14 @@ checked against the specification as it then stood.
      - high
      - A zone whose rail does not cut its request takes boost times scale as
        its ratio; only rail-limited zones divide grant by load.
-     - ``test=dark``
+     - ``test=dim``
    * - S2
      - Zone words that the picture no longer covers keep old loads and are
        added into the global sum in every frame.
      - high
      - The accumulator records the frame's last column and row; the allocator
        reads zones beyond them as load 0 and peak 0.
-     - ``test=geometry``
+     - ``test=extent``
    * - S3
      - A transfer in the first cycle after ``hresetn`` rises is missed by
        address-phase flops still held by the reset synchronizer.
@@ -113,7 +113,7 @@ checked against the specification as it then stood.
      - ``hresetn`` is released synchronously; the address-phase capture takes
        its reset from the port and holds the transfer with ``hreadyout`` low
        until the slave is out of reset.
-     - ``test=fabric_reset``
+     - ``test=reset_mid``
    * - S4
      - With one parity bit, a zone missed by two short blanks in a row takes
        a two-frame-old gain as new.
