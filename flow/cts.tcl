@@ -131,10 +131,6 @@ set register_tap_nets [lmap leaf $leaves { lindex $leaf 4 }]
 set tap_nets [concat $register_tap_nets [dict values $gate_taps]]
 dict for {net count} $tap_loads { puts "tap $net: $count sinks" }
 
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $trunk_nets {
-    if {$net ni $tap_nets} { assign_ndr -ndr clock_trunk -net $net }
-}
 detailed_placement
 
 # trees below the taps, behind the clock gates and for the other clocks
@@ -146,7 +142,8 @@ set other_nets [lmap port $other_clock_ports { get_full_name [get_nets -of_objec
 clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $other_nets] \
     -root_buf $clock_trunk_cell \
     -buf_list $clock_tree_cells \
-    -max_slew $clock_max_slew
+    -max_slew $clock_max_slew \
+    -apply_ndr none
 estimate_parasitics -placement
 
 # balance the taps

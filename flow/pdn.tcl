@@ -21,15 +21,17 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width_m5 -pitch $strap_pitch_m5 -offset [expr {$strap_pitch_m5 / 4}]
 add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -pitch $strap_pitch_m6 -offset [expr {$strap_pitch_m6 / 4}]
+add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 -offset [expr {$strap_pitch_m7 / 2}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch_m8 -offset [expr {$mesh_pitch_m8 / 2}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch_m9 -offset [expr {$mesh_pitch_m9 / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run east to west, so the mesh lands on the M5 straps by
-# stacks, and M8 lies between the M6 straps, through which no stack is made.
-# V5 to V7 need 78 nm between cuts and V8 114 nm, wider than the default arrays.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+# The mesh lands on M6 through M7 straps. A stack from M5 straight to M8 left
+# M6 pads as tall as the M8 strap, over the 640 nm that M6 allows.
+# V6 and V7 need 78 nm between cuts and V8 114 nm, wider than the default arrays.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m8
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m6_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # SRAM grid over the M4 supply pins
@@ -37,7 +39,6 @@ define_pdn_grid -name sram -macro -cells $macro_masters -halo $macro_grid_halo
 add_pdn_stripe -grid sram -layer M5 -width $strap_width_m5 -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
 
 pdngen
 

@@ -26,6 +26,8 @@ global_placement -timing_driven -density $place_density
 source [file join [file dirname [info script]] stitch.tcl]
 global_connect
 
+# a buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

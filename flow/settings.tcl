@@ -57,10 +57,12 @@ set strap_width_m5 0.216
 set strap_pitch_m5 5.4
 set strap_width_m6 0.288
 set strap_pitch_m6 10.8
+set strap_width_m7 0.544
+set strap_pitch_m7 10.8
 set mesh_width 1.6
 set mesh_pitch_m8 10.8
 set mesh_pitch_m9 10.8
-set cut_pitch_m5_m8 0.078
+set cut_pitch_m6_m8 0.078
 set cut_pitch_m8_m9 0.114
 set macro_grid_halo 1.0
 set sram_strap_pitch 4.0

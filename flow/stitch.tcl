@@ -165,6 +165,8 @@ proc output_net {block inst} {
 }
 
 set enable_net [port_net $block scan_en]
+set mode_net [port_net $block scan_mode]
+set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 file mkdir $report_dir
 set report [open $report_dir/scan_chains.rpt w]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -183,7 +185,17 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     $out_term disconnect
     drop_dangling $old_net
   }
-  $out_term connect $previous
+  # The chain end reaches its port through an AND with scan_mode, so that the scan outputs stay at 0
+  # in functional mode, as the RTL ties them.
+  set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$chain"]
+  set last_box [[lindex $flops end 0] getBBox]
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $mode_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated_net
+  $out_term connect $gated_net
 
   set domain [expr {$chain == $scan_chain_count - 1 ? $fabric_clock : "core"}]
   puts $report [format "chain %2d  %-8s %5d flops  first %s  last %s" $chain $domain [llength $flops] \
