@@ -41,3 +41,26 @@ $(EQUIV_VERDICT): $(BUILD_DIR)/stamps/equiv.$(EQUIV_HASH) | $(SYNTH_NETLIST)
 	cd $$(realpath $(BUILD_DIR)/equiv) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
 	  || { tail -20 eqcheck.out; exit 1; }
 	grep 'Verdict:' $(BUILD_DIR)/equiv/eqcheck.out | tee $@
+
+# routed netlist
+# Scan is compared in functional mode: scan_en is held at 0 and the scan outputs, which the RTL
+# ties to 0, are taken off both designs. Filler and tap cells carry no logic and are dropped.
+EQUIV_FINAL_NETLIST := $(BUILD_DIR)/6_final.v
+EQUIV_FINAL_VERDICT := $(BUILD_DIR)/equiv_final/verdict.txt
+EQUIV_FINAL_HASH := $(call content_hash,$(EQUIV_INPUTS) scripts/strip_scan_outputs.py,$(EQUIV_SETTINGS) ROUTE=$(ROUTE_HASH))
+
+.PHONY: equiv-final
+equiv-final: $(EQUIV_FINAL_VERDICT)
+
+$(EQUIV_FINAL_VERDICT): $(BUILD_DIR)/stamps/equiv_final.$(EQUIV_FINAL_HASH) | $(BUILD_DIR)/6_final.odb $(EQUIV_VERDICT)
+	rm -rf $(BUILD_DIR)/equiv_final
+	mkdir -p $(BUILD_DIR)/equiv_final/in $(BUILD_DIR)/logs
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(EQUIV_MACROS)) \
+	  --remove-port scan_out --findings $(BUILD_DIR)/equiv_final/in/ref.findings \
+	  -o $(BUILD_DIR)/equiv_final/in/ref.v $(RTL_FILES) > $(BUILD_DIR)/logs/equiv_final_ref.log 2>&1
+	python3 scripts/strip_scan_outputs.py $(EQUIV_FINAL_NETLIST) $(BUILD_DIR)/equiv_final/in/net.v
+	cp -r $(BUILD_DIR)/synth_hints $(BUILD_DIR)/equiv_final/in/hints
+	cp $(BUILD_DIR)/equiv/job.yaml $(BUILD_DIR)/equiv_final/job.yaml
+	cd $$(realpath $(BUILD_DIR)/equiv_final) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	  || { tail -20 eqcheck.out; exit 1; }
+	grep 'Verdict:' $(BUILD_DIR)/equiv_final/eqcheck.out | tee $@

@@ -1,0 +1,108 @@
+BUILD_DIR ?= build/lpl
+DESIGN ?= lpl
+FLOW_HOME ?= /opt/orfs/flow
+POPPY ?= poppy
+CHECK_CPUS ?= 8-11
+CHECK_THREADS := 4
+CHECK_TIMEOUT ?= 300
+
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+MACRO_MODELS := models/fakeram7_256x32.v models/fakeram_256x64.v
+
+poppy_run = timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) $(POPPY) sim --threads $(CHECK_THREADS) \
+  --build-threads $(CHECK_THREADS)
+
+# threshold shells
+# The kit models only the RVT cells, so each LVT and SLVT cell of the netlist gets a shell
+# module that instantiates its RVT model; the netlist itself is simulated as routed.
+VT_SHELLS = \
+  BEGIN { print "`timescale 1ns/10ps" } \
+  function flush(  i) { \
+    if (name == "") return; \
+    for (i = 1; i <= 2; i++) \
+      printf "module %s_%s %s;\n%s%sendmodule\n", name, (i == 1 ? "L" : "SL"), ports, body, \
+        (ports == "" ? "" : "  " name "_R rvt " ports ";\n"); \
+    name = "" \
+  } \
+  /^module [A-Za-z0-9_]+_ASAP7_75t_R[ (;]/ { \
+    flush(); \
+    name = $$2; sub(/;$$/, "", name); sub(/_R$$/, "", name); \
+    ports = $$0; sub(/^module [A-Za-z0-9_]+ */, "", ports); sub(/;.*$$/, "", ports); \
+    body = ""; next \
+  } \
+  name != "" && /^[ \t]*(input|output)[ \t]/ { body = body $$0 "\n"; next } \
+  /^endmodule/ { flush() } \
+  END { flush() }
+
+# scan shift
+# The chain lengths come from the chain report of the same run as the netlist. The report
+# must be older than the netlist, since stitching comes before routing, and must account for
+# every scan flop of the netlist.
+SCAN_SIM_NETLIST ?= $(BUILD_DIR)/6_final.v
+SCAN_SIM_CHAINS ?= $(BUILD_DIR)/reports/scan_chains.rpt
+SCAN_SIM_SEED ?= 1
+SCAN_SIM_DIR := $(BUILD_DIR)/scan_sim
+SCAN_SIM_REPORT := $(BUILD_DIR)/reports/scan_sim.rpt
+SCAN_SIM_LOG := $(BUILD_DIR)/logs/scan_sim.log
+
+.PHONY: scan-sim xprop-sim
+scan-sim: $(SCAN_SIM_NETLIST) $(SCAN_SIM_CHAINS) tb/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
+	rm -rf $(SCAN_SIM_DIR) $(SCAN_SIM_REPORT)
+	mkdir -p $(SCAN_SIM_DIR) $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	@test $(SCAN_SIM_CHAINS) -ot $(SCAN_SIM_NETLIST) \
+	  || { echo "scan-sim: $(SCAN_SIM_CHAINS) is not older than $(SCAN_SIM_NETLIST)"; exit 1; }
+	@flops=$$(grep -cE '^ *SDFH[a-z0-9]+_ASAP7_75t_[A-Z]+ ' $(SCAN_SIM_NETLIST)); \
+	chained=$$(awk '$$1 == "chain" { sum += $$4 } END { print sum + 0 }' $(SCAN_SIM_CHAINS)); \
+	echo "netlist $(SCAN_SIM_NETLIST): $$flops scan flops, chain report: $$chained" > $(SCAN_SIM_REPORT); \
+	[ "$$flops" -gt 0 ] && [ "$$flops" -eq "$$chained" ] \
+	  || { cat $(SCAN_SIM_REPORT); echo "scan-sim: the chain report does not cover the netlist's scan flops"; exit 1; }
+	@awk '$(VT_SHELLS)' $(CELL_MODELS) > $(SCAN_SIM_DIR)/vt_shells.v
+	@start=$$(date +%s); status=0; \
+	$(poppy_run) --top scan_shift_tb -nospecify \
+	  $(CELL_MODELS) $(SCAN_SIM_DIR)/vt_shells.v $(MACRO_MODELS) $(SCAN_SIM_NETLIST) tb/scan_shift_tb.sv \
+	  +chains=$(SCAN_SIM_CHAINS) +seed=$(SCAN_SIM_SEED) > $(SCAN_SIM_LOG) 2>&1 || status=$$?; \
+	grep -E '^(chain|scan shift:) ' $(SCAN_SIM_LOG) >> $(SCAN_SIM_REPORT); \
+	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(SCAN_SIM_REPORT); \
+	cat $(SCAN_SIM_REPORT); \
+	[ $$status -eq 0 ] || { tail -20 $(SCAN_SIM_LOG); exit 1; }; \
+	grep -qx 'scan shift: 16 passed, 0 failed' $(SCAN_SIM_REPORT) \
+	  || { echo "scan-sim: no passing result line in $(SCAN_SIM_LOG)"; exit 1; }
+
+# unknown control outputs
+# One run starts from an unknown state in four states and each seed from a random two-state
+# start. Every run must keep the control outputs known after reset, and all runs must give
+# the same signature of them, which a start state that reset does not clear would change.
+XPROP_RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+XPROP_SEEDS ?= 1 2 3
+XPROP_REPORT := $(BUILD_DIR)/reports/xprop_sim.rpt
+
+xprop-sim: $(XPROP_RTL_FILES) tb/xprop_tb.sv models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS)
+	rm -f $(XPROP_REPORT)
+	mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	@test -n "$(XPROP_RTL_FILES)" || { echo "xprop-sim: no RTL files"; exit 1; }
+	@failed=0; \
+	for run in four_state $(addprefix random_,$(XPROP_SEEDS)); do \
+	  case $$run in \
+	    four_state) options="+start=unknown";; \
+	    random_*) options="--two-state=random:$${run#random_} --two-state-module $(DESIGN) +start=random";; \
+	  esac; \
+	  log=$(BUILD_DIR)/logs/xprop_$$run.log; \
+	  start=$$(date +%s); status=0; \
+	  $(poppy_run) --top xprop_tb --timescale 1ns/1ps $$options \
+	    $(XPROP_RTL_FILES) models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) tb/xprop_tb.sv > $$log 2>&1 || status=$$?; \
+	  echo "run $$run ($$options)" >> $(XPROP_REPORT); \
+	  grep -E '^(vo_|hready|hresp|scan_out|xprop:)' $$log | sed 's/^/  /' >> $(XPROP_REPORT); \
+	  echo "  exit $$status after $$(( $$(date +%s) - start )) s" >> $(XPROP_REPORT); \
+	  if [ $$status -ne 0 ] || ! grep -qx 'xprop: 7 passed, 0 failed' $$log; then \
+	    failed=$$((failed + 1)); tail -20 $$log; \
+	  fi; \
+	done; \
+	signatures=$$(grep -o 'signature [0-9a-f]*' $(XPROP_REPORT) | sort | uniq -c); \
+	echo "signatures:" >> $(XPROP_REPORT); \
+	echo "$$signatures" | sed 's/^ */  /' >> $(XPROP_REPORT); \
+	cat $(XPROP_REPORT); \
+	[ $$failed -eq 0 ] || { echo "xprop-sim: $$failed runs failed"; exit 1; }; \
+	[ $$(echo "$$signatures" | wc -l) -eq 1 ] \
+	  || { echo "xprop-sim: the runs disagree on the control outputs"; exit 1; }
