@@ -27,3 +27,22 @@ include tools/synth.mk
 include tools/equiv.mk
 -include tools/layout.mk
 -include tools/backend.mk
+
+# continuous integration
+# The function checks and the flow at full size through detailed routing, held to the floorplan
+# and scan targets, the early sign-off of the placed design, the router's checks and the
+# equivalence of the routed netlist with the RTL.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci ci-function ci-flow
+ci: ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+
+ci-flow: route check-floorplan equiv-final
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci-early
+	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending
+-include tools/checks.mk
+-include tools/handoff.mk
