@@ -41,12 +41,12 @@ set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[14:0]}]
 set_output_delay {*}$hclk_edge -min 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$hclk_edge -max $scan_budget [get_ports {scan_out[15]}]
 
-# With scan_en held at 0 no flop selects its scan input, and the scan outputs carry no functional
-# data, so the chain ends are bounded to their budget plus one core_clk period instead of being
-# timed to the next edge. Hold stays timed. The shift mode times these paths at the scan clock.
+# With scan_en held at 0 no flop selects its scan input, so the chain starts are bounded to their
+# budget plus one core_clk period instead of being timed to the next edge. Hold stays timed. The
+# shift mode times these paths at the scan clock. The scan outputs need no bound here: scan_mode
+# at 0 holds them at 0.
 set scan_bound [expr {$scan_budget + $core_clk_period}]
 set_max_delay -ignore_clock_latency $scan_bound -from [get_ports scan_in*]
-set_max_delay -ignore_clock_latency $scan_bound -to [get_ports scan_out*]
 
 # resets
 # core_rst_n is asynchronous and reaches only the two synchronizers that release it, so its paths

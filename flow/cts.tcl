@@ -289,7 +289,7 @@ set sram_buffers {}
 foreach entry $macro_clock_pins {
     lassign $entry pin_name old_net
     set macro [get_full_name [get_property [get_pins $pin_name] instance]]
-    set buffer [string map {. _} $macro]_clock
+    set buffer [string map {. _ [ _ ] _} $macro]_clock
     lassign [location [get_pins $pin_name]] x y
     place_inst -name $buffer -cell $clock_sram_cell -location [list $x $y] -status PLACED
     make_net ${buffer}_net

@@ -167,6 +167,7 @@ proc output_net {block inst} {
 set enable_net [port_net $block scan_en]
 set mode_net [port_net $block scan_mode]
 set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_out_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 file mkdir $report_dir
 set report [open $report_dir/scan_chains.rpt w]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -195,7 +196,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   [$gate findITerm B] connect $mode_net
   set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm Y] connect $gated_net
-  $out_term connect $gated_net
+
+  # port buffer, since the gate is logic
+  set buffer [odb::dbInst_create $block $scan_out_buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation [$last_box xMin] [$last_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated_net
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $out_term connect $port_net
 
   set domain [expr {$chain == $scan_chain_count - 1 ? $fabric_clock : "core"}]
   puts $report [format "chain %2d  %-8s %5d flops  first %s  last %s" $chain $domain [llength $flops] \

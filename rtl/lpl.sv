@@ -1,5 +1,5 @@
 module lpl #(
-  parameter int GAMMA_ENTRIES = 40
+  parameter int GAMMA_ENTRIES = 32
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

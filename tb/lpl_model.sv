@@ -7,7 +7,7 @@ package lpl_model_pkg;
   localparam int T_PASS  = 2125;
   localparam int T_END   = 18506;
 
-  localparam int GAMMA_ENTRIES = 40;
+  localparam int GAMMA_ENTRIES = 32;
   localparam int LATENCY       = 7;
 
   // READY rises between these bounds after core_rst_n rises: a sweep of

@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. The records named
+in the last column give the failing paths or report lines, the diagnosis and
+the fix that followed. WNS and TNS are setup slack at SS and hold is the worst
+hold slack at FF, all in ps; overflow is the global router's; DRC counts the
+router's markers, or the sign-off deck's where the run is a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - GAMMA_ENTRIES
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 8, 32, 40
+     - synthesis
+     - +3, +3, +16 (estimate)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 10,912, 13,830, 14,930 (cells)
+     - r01-gamma-entries
+   * - r02
+     - 32
+     - placement
+     - -1,997, then -33.3
+     - -57,180, then -100.3
+     - not timed
+     - not run
+     - not run
+     - 15,499 (cells, 64%)
+     - r02-scan-ports
+   * - r03
+     - 32
+     - detailed route (stopped)
+     - +17.3
+     - 0
+     - +2.3
+     - 0
+     - stopped at macro pins
+     - not recorded
+     - r03-macro-pin-tracks
+   * - r04
+     - 40
+     - placement
+     - +17.1
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 16,651 (cells, 64%)
+     - r05-first-route
+   * - r05
+     - 40
+     - detailed route, GDS
+     - +13.9
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 25,842 (core)
+     - r05-first-route
+   * - r06
+     - 40
+     - sign-off, whole
+     - +11.2
+     - 0
+     - +4.0
+     - 0
+     - 205 (deck)
+     - 13,903 (cells), 25,842 (core)
+     - r06-first-signoff
