@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
-GAMMA_ENTRIES ?= 40
+GAMMA_ENTRIES ?= 32
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC := constraints/lpl_func.sdc constraints/lpl_common.sdc
 SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
