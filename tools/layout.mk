@@ -18,7 +18,7 @@ endif
 # Each stage hashes its own files and the hash of the stage before it, so that
 # a change anywhere upstream reaches it even when both run in one call.
 LAYOUT_SETTINGS := THREADS=$(LAYOUT_THREADS) NETLIST=$(LAYOUT_NETLIST) SYNTH=$(SYNTH_HASH) $(shell $(LAYPNR) -version)
-FLOORPLAN_INPUTS := tools/layout.mk flow/settings.tcl flow/floorplan.tcl flow/scan.tcl $(LAYOUT_NETLIST)
+FLOORPLAN_INPUTS := tools/layout.mk flow/settings.tcl flow/floorplan.tcl flow/scan.tcl
 FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS))
 PDN_HASH := $(call content_hash,flow/pdn.tcl,FLOORPLAN=$(FLOORPLAN_HASH))
 PLACE_INPUTS := flow/place.tcl flow/stitch.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
