@@ -344,7 +344,21 @@ Schedule constants
      - ``T_END``
 
 The values of the implementation are measured by the testbench and kept in
-the model; they are listed in the interface description.
+the model; they are listed in the interface description. With
+``T_END = 18,506`` the sequence fits a 10-line blank of 19,200 cycles with 694
+cycles to spare, 3.6% of the blank. Pass 0 takes 2,048 cycles and 31 of
+pipeline, the scale divide 17 cycles, and each class pass 2,048 cycles with no
+gap, so the eight passes end 16,384 cycles after ``T_PASS``.
+
+Width of the rail loop
+~~~~~~~~~~~~~~~~~~~~~~
+
+A full-white 120 x 135 zone holds 3.11 million load units at LOAD_SHIFT 6.
+A rail of eight zone columns carries 256 zones, 796 million units, and the
+whole panel 6.37 billion. The rail limits and headroom counters are 32 bits
+(4.29 billion), so one rail never saturates, while 24 bits (16.8 million)
+would hold about five zones. The global sum is 35 bits, since 2,048 requests
+of at most 23 bits each stay below 2^34.
 
 Interpolation spill
 ~~~~~~~~~~~~~~~~~~~
