@@ -558,3 +558,57 @@ domain, so no chain mixes clocks. Clock gates are ICG cells with their test
 enable on ``scan_en``.
 
 The block is one flat level, so timing across a hierarchy does not arise.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long axis west to east, sized for 63%
+utilization of cells and macros. At the synthesis of r07 (GAMMA_ENTRIES = 32)
+the cells take 10,855 um2 with every flop counted as its scan flop, and the
+ten macros 4,213 um2, so the core is 23,915 um2: 218.70 x 109.35 um, inside a
+die of 223.02 x 111.51 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - place
+   * - 8 zone banks (8.36 x 42 um)
+     - north edge, west of centre, in pairs mirrored so that each pair's pins
+       face a 6 um channel
+   * - 2 gain banks (16.72 x 42 um)
+     - north edge at the east end, facing a 10 um channel
+   * - estimator lanes and gamma tables
+     - west, below the zone banks
+   * - allocator and rate limiter
+     - the 84 um stretch between the two groups of banks
+   * - upsampler, gain stage, output registers
+     - east
+   * - video in, ``vi_*``
+     - west edge, bit i of the bus at the height of ``vo_data[i]``
+   * - video out, ``vo_*``
+     - east edge
+   * - AHB-Lite, clocks, resets, scan
+     - south edge, clocks and resets at the centre
+
+No pin is on the north edge. The macro row stands on the M4 track grid, since
+the macros' pins lie on a 0.048 um pitch from their origin. Signals route on
+M1 to M7.
+
+The power grid has M1 and M2 rails in every row, M5 straps of 0.216 um every
+5.4 um, M6 straps of 0.288 um every 10.8 um, M7 straps of 0.544 um every
+10.8 um, and a mesh of 1.6 um straps every 10.8 um on M8 and M9. The M9 straps
+are the block's power pins. The macros' M4 supply pins are joined by M5
+straps over each macro. The static drop allowed per rail is 3% of 0.63 V
+(18.9 mV); the block has one level, so the whole budget is its own.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south centre and is carried by a balanced buffer
+trunk to eight taps spread over the core, from which the tree builder drives
+the registers and the clock gates. The input port register on the west edge
+and the output port register on the east edge must lie within 30 ps of the
+mean arrival. The SRAMs' clock pins hang on the register tree through their
+own buffers, about 20 ps ahead of the register mean, and not on a separate
+macro tree. ``hclk`` has its own small tree in the fabric domain.

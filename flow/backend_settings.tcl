@@ -73,7 +73,9 @@ set repair_setup_margin 10
 set repair_hold_margin 15
 
 # routing
-set signal_layers M1-M7
+# Signal wires start on M2 and M1 keeps the cells' own pins. Router patches on M1 at
+# the cells' contacts broke the deck's V0.M1.AUX.3 rule.
+set signal_layers M2-M7
 set layer_adjustments {M1 0.5 M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
 # picture

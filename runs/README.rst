@@ -80,3 +80,13 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 205 (deck)
      - 13,903 (cells), 25,842 (core)
      - r06-first-signoff
+   * - r07
+     - 32
+     - sign-off, whole
+     - +17.4
+     - 0
+     - +6.6
+     - 0
+     - 2 (deck)
+     - 12,416 (cells), 23,915 (core)
+     - r07-signoff-32-entries

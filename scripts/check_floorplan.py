@@ -15,6 +15,7 @@ FABRIC_CLOCK = "hclk"
 CORE_CLOCK = "core_clk"
 SIGNAL_LAYERS = [f"M{i}" for i in range(1, 8)]
 MIN_CHANNEL = 2.0
+M4_PITCH = 0.048
 
 SETTING_NAMES = [
     "core_utilization", "core_aspect", "macro_halo_x", "macro_halo_y", "min_routing_layer",
@@ -261,7 +262,8 @@ def check_macros(report, design, masters):
         box = component_box(component, masters)
         if component.get("status") != "FIXED":
             problems.append(f"{name} is not FIXED")
-        if abs(box[3] - uy) > 0.01:
+        # the row stands up to one M4 pitch below the top, on the macros' pin grid
+        if not 0 <= uy - box[3] < M4_PITCH:
             problems.append(f"{name} top at {box[3]:.3f}, core top at {uy:.3f}")
     zone = sorted((n for n, c in macros.items() if c["master"] == ZONE_MASTER), key=natural_key)
     gain = sorted((n for n, c in macros.items() if c["master"] == GAIN_MASTER), key=natural_key)
@@ -410,6 +412,10 @@ class Netlist:
                 return driver
             master_name = self.master(driver[0])["name"]
             if re.match(r"(BUF|INV|HB)", master_name):
+                net = self.net_of.get((driver[0], "A"))
+                continue
+            # a scan output's gate with scan_mode
+            if master_name.startswith("AND2") and self.drivers.get(self.net_of.get((driver[0], "B"))) == ("PIN", "scan_mode"):
                 net = self.net_of.get((driver[0], "A"))
                 continue
             return driver
