@@ -24,9 +24,10 @@ $(BUILD_DIR)/stamps/%: | $(BUILD_DIR)
 	touch $@
 
 include tools/synth.mk
-include tools/equiv.mk
 -include tools/layout.mk
 -include tools/backend.mk
+# after the layout includes, whose stage hashes the routed netlist's check follows
+include tools/equiv.mk
 
 # continuous integration
 # The function checks and the flow at full size through detailed routing, held to the floorplan
