@@ -44,6 +44,18 @@ ci-function:
 
 ci-flow: route check-floorplan equiv-final
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci-early
-	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending
+	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \
+	  --rail-loop $(BUILD_DIR)/reports/place_summary.rpt
 -include tools/checks.mk
 -include tools/handoff.mk
+
+# sign-off
+# The whole flow to GDS and the hand-off views, the sign-off command, and the project's own
+# checks of the targets that the command does not measure: floorplan and scan targets, the
+# scan shift and four-state simulations, clock slew at every corner and mode, the rail loop
+# and the router's results.
+.PHONY: signoff
+signoff: gds picture final handoff check-floorplan scan-sim xprop-sim equiv-final
+	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \
+	  --rail-loop $(BUILD_DIR)/reports/place_summary.rpt
+	signoff run $(SIGNOFF_CONFIG)

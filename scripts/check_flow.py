@@ -8,6 +8,7 @@ SLACK_LINE = re.compile(
     r"^(?P<mode>func|shift)?_?(?P<corner>ss|tt|ff): setup wns (?P<setup>-?[0-9.]+) tns (?P<setup_tns>-?[0-9.]+), "
     r"hold wns (?P<hold>-?[0-9.]+) tns (?P<hold_tns>-?[0-9.]+)$")
 VIOLATION_LINE = re.compile(r"^router violations: (?P<count>[0-9]+)$")
+RAIL_LOOP_LINE = re.compile(r"^rail loop, worst path (?P<side>from|to) the headroom counters (?P<slack>-?[0-9.]+)$")
 
 
 def pending_keys(path):
@@ -30,6 +31,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--design", default="lpl")
+    parser.add_argument("--rail-loop", help="placement summary with the rail loop's slack")
     args = parser.parse_args()
 
     try:
@@ -65,6 +67,18 @@ def main():
             if value < 0 and not listed(keys, item):
                 failures.append(f"{item} at {value:+.1f} ps, not in {args.pending}")
     print(f"check_flow: router violations {violations}")
+    if args.rail_loop:
+        with open(args.rail_loop) as handle:
+            rail = [RAIL_LOOP_LINE.match(line.strip()) for line in handle]
+        rail = [match for match in rail if match]
+        if len(rail) != 2:
+            print(f"check_flow: {args.rail_loop} does not give the rail loop's slack both ways")
+            return 2
+        for match in rail:
+            value = float(match["slack"])
+            print(f"check_flow: rail loop, paths {match['side']} the headroom counters {value:+.1f} ps")
+            if value < 0:
+                failures.append(f"rail loop at {value:+.1f} ps")
     for failure in failures:
         print(f"check_flow: FAIL {failure}")
     return 1 if failures else 0
