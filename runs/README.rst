@@ -90,3 +90,13 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 2 (deck)
      - 12,416 (cells), 23,915 (core)
      - r07-signoff-32-entries
+   * - r08
+     - 32
+     - sign-off, whole
+     - +20.3
+     - 0
+     - +2.9
+     - 0
+     - 0 (deck)
+     - 12,416 (cells), 23,915 (core)
+     - r08-route-from-m2
