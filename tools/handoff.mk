@@ -20,12 +20,11 @@ $(BUILD_DIR)/stamps/%:
 	touch $@
 endif
 
-# The routed layout's own files are hashed, so that the views follow the layout that is
-# there, whichever run wrote it.
-HANDOFF_LAYOUT := $(addprefix $(BUILD_DIR)/6_final.,odb def v gds)
+# The views follow the routing and stream stages' hashes, as the layout stages follow theirs.
 HANDOFF_INPUTS := tools/handoff.mk flow/handoff.tcl flow/settings.tcl flow/backend_settings.tcl \
-  $(HANDOFF_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl rtl/$(DESIGN).sv $(HANDOFF_LAYOUT)
-HANDOFF_SETTINGS := THREADS=$(HANDOFF_THREADS) CORNERS=$(HANDOFF_CORNERS) $(shell $(LAYPNR) -version) STA=$(shell $(STA) -version)
+  $(HANDOFF_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl rtl/$(DESIGN).sv
+HANDOFF_SETTINGS := THREADS=$(HANDOFF_THREADS) CORNERS=$(HANDOFF_CORNERS) $(shell $(LAYPNR) -version) STA=$(shell $(STA) -version) \
+  ROUTE=$(ROUTE_HASH) GDS=$(GDS_HASH)
 HANDOFF_HASH := $(call content_hash,$(HANDOFF_INPUTS),$(HANDOFF_SETTINGS))
 
 # ports of the RTL top, one bit a line
