@@ -562,6 +562,8 @@ The block is one flat level, so timing across a hierarchy does not arise.
 Floorplan
 ---------
 
+The RTL was frozen at commit ``311e95b``; the outline below follows from it.
+
 The outline is a 2:1 rectangle with its long axis west to east, sized for 63%
 utilization of cells and macros. At the synthesis of r07 (GAMMA_ENTRIES = 32)
 the cells take 10,855 um2 with every flop counted as its scan flop, and the
