@@ -69,3 +69,10 @@ modes = ["func"]
 from = ["hresetn"]
 to = ["u_fabric_reset_seen.stage1", "u_fabric_reset_seen.stage2"]
 reason = "the fabric reset reaches the core domain only through its own two-flop synchronizer"
+
+# Power and drop are judged over one frame of active video, where the statistics and pixel
+# paths run at four pixels a cycle; the workload's full blanks would otherwise dilute them.
+[power]
+workload = "test=workload"
+from_ns = "active_start_ns"
+to_ns = "active_end_ns"

@@ -534,8 +534,13 @@ module lpl_tb;
     return v < 1 ? 10'd1 : v > 1023 ? 10'd1023 : 10'(v);
   endfunction
 
+  // a planned frame, one word per group in raster order
+  bit [119:0] planned [$];
+  int         planned_groups = 1;
+
   function automatic bit [119:0] scene_group(int x, int line);
     bit [119:0] d;
+    if (scene_mode == 2) return planned[line * planned_groups + x / 4];
     for (int p = 0; p < 4; p++)
       for (int ch = 0; ch < 3; ch++) d[30 * p + 10 * ch +: 10] = scene_code(x + p, line);
     return d;
@@ -829,6 +834,10 @@ module lpl_tb;
     $display("FIGURE pixels_per_cycle %0.4f", pixels / (out_last[index] - out_first[index] + 1));
     $display("FIGURE latency_cycles %0d", out_latency[index]);
     $display("FIGURE cycles %0d", cyc);
+
+    // the frame's active video, where power is judged
+    $display("FIGURE active_start_ns %0.1f", out_first[index] * period_ns);
+    $display("FIGURE active_end_ns %0.1f", (out_last[index] + 1) * period_ns);
   endfunction
 
   // tests
@@ -1083,6 +1092,8 @@ module lpl_tb;
 
   task automatic test_overrun();
     int cuts [$];
+    int word3_zones [8] = '{12, 13, 14, 15, 76, 77, 78, 79};
+    bit kept;
     int full = blank_after_pass(3, 8);
     setup_standard(32, 2, 0, 10);
     program_curve(1536, 64, 11);
@@ -1102,10 +1113,24 @@ module lpl_tb;
     commit(1);
     cuts = '{full, full, 600, full, T_PASS + 4 * 60, full};
     foreach (cuts[i]) frame_with_status(256, 16, cuts[i]);
+
+    // a cut after pass 0 leaves the zones of gain word 3 with the flag
+    // cleared by the sweep, so they show the fallback and not their gains
+    program_zones(16, 2);
+    program_curve(1536, 64, 0);
+    commit(1);
+    cuts = '{0, blank_after_pass(1, 2), T_SCALE + 1};
+    foreach (cuts[i]) frame_with_status(256, 16, cuts[i]);
+    kept = 0;
+    foreach (word3_zones[i])
+      if (m0().slot[word3_zones[i]][11:0] != m0().fallback) kept = 1;
+    if (!kept) fail("bench: the gains of gain word 3 equal the fallback");
   endtask
 
   // a global limit far below the sum makes the scale follow every load
   task automatic test_extent();
+    int swept_fallback;
+    int from_fallback;
     setup_standard(16, 2, 4, 8);
     wr(A_GLOBAL_LIMIT, 32'h0010_0000);
     commit(1);
@@ -1133,6 +1158,29 @@ module lpl_tb;
     send_frame(512, 32, blank_after_pass(1, 8));
     check_status_and_clear();
     if (m0().last_scale >= 65536) fail("bench: the global scale should be below 1");
+
+    // the sweep keeps the gains of the last gain word between two blanks
+    // whose fallbacks differ by more than STEP, and a frame over the whole
+    // grid shows them
+    setup_standard(16, 2, 0, 8);
+    wr(A_GLOBAL_LIMIT, 32'hFFFF_FFFF);
+    wr(A_STEP, 32'h40);
+    commit(1);
+    scene_blocks(16, 2, 200, 900, 0);
+    send_frame(128, 4, 0);
+    set_global_limit(30);
+    commit(1);
+    send_frame(128, 4, blank_after_pass(1, 32));
+    set_global_limit(60);
+    commit(1);
+    send_frame(128, 4, blank_after_pass(1, 32));
+    swept_fallback = m0().fallback;
+    send_frame(1024, 64, blank_after_pass(1, 32));
+    check_status_and_clear();
+    from_fallback = swept_fallback + (m0().fallback > swept_fallback + 64 ? 64 :
+                                      m0().fallback < swept_fallback - 64 ? -64 : m0().fallback - swept_fallback);
+    if (m0().slot[2047][12] == 0 || m0().slot[2047][11:0] == from_fallback)
+      fail("bench: the gain of zone 2047 does not depend on the sweep keeping it");
   endtask
 
   int dim_zones [3] = '{4 * 64 + 6, 9 * 64 + 3, 12 * 64 + 12};
@@ -1205,6 +1253,269 @@ module lpl_tb;
     for (int i = 0; i < 8; i++)
       if (m0().rail_granted[i] >= m0().rail_demand[i] && limits[i] < 100)
         fail($sformatf("bench: rail %0d did not bind", i));
+    gamma_against_rails();
+  endtask
+
+  // gamma tables against the rail-limited ratio
+
+  // each rail runs out of headroom inside its last zone, which is kept dim, so
+  // that one unit of load anywhere on the rail moves that zone's ratio, and the
+  // sawtooth ratio-to-gain table makes every ratio step a gain step of 16; the
+  // crossing columns alternate, so that the next frame shows their gains lit
+
+  // loop bounds are variables, so that the loops are not unrolled
+  int         plan_columns = 16;
+  int         plan_lines = 16;
+  int         entries = GAMMA_ENTRIES;
+
+  int         patterns = 0;
+  int         pattern_order [$];
+  int         knot_bound [3][GAMMA_ENTRIES + 1];
+  int         ascending_base [3][GAMMA_ENTRIES];
+  int         ascending_slope [3][GAMMA_ENTRIES];
+  bit [31:0]  next_table [3][GAMMA_ENTRIES];
+
+  // order in which entries 1 and up enter the match set as the code rises
+  function automatic void comb_order(int span, int phase, output int order [$]);
+    int previous = 0;
+    order.delete();
+    for (int top = 1; top < entries; top++)
+      if ((top + phase) % span == span - 1 || top == entries - 1) begin
+        order.push_back(top);
+        for (int e = previous + 1; e < top; e++) order.push_back(e);
+        previous = top;
+      end
+  endfunction
+
+  // patterns 0 and 1 ascend, with complementary fields; the others match the
+  // top entry of each block before the entries below it, so that every entry
+  // is matched with a single higher one at every distance
+  function automatic void make_patterns();
+    int order [$];
+    pattern_order.delete();
+    comb_order(1, 0, order);
+    foreach (order[i]) pattern_order.push_back(order[i]);
+    foreach (order[i]) pattern_order.push_back(order[i]);
+    patterns = 2;
+    for (int span = 2; span < 2 * entries; span *= 2)
+      for (int phase = 0; phase < span; phase += span / 2) begin
+        bit repeated = 0;
+        comb_order(span, phase, order);
+        for (int other = 2; other < patterns; other++) begin
+          bit same = 1;
+          foreach (order[i])
+            if (pattern_order[other * (entries - 1) + i] != order[i]) same = 0;
+          if (same) repeated = 1;
+        end
+        if (!repeated) begin
+          foreach (order[i]) pattern_order.push_back(order[i]);
+          patterns++;
+        end
+      end
+    for (int ch = 0; ch < 3; ch++)
+      for (int e = 0; e < entries; e++) begin
+        ascending_base[ch][e] = e == 0 ? $urandom_range(7) : $urandom_range(4095);
+        ascending_slope[ch][e] = e == 0 ? $urandom_range(127, 32) : $urandom_range(1023);
+      end
+  endfunction
+
+  // knots spread over 32 to 1023, so that codes below 32 use entry 0, which
+  // keeps a base below 8
+  function automatic void make_table(int ch, int pattern);
+    bit used [1024];
+    int knots [$];
+    while (knots.size() < entries - 1) begin
+      int knot = $urandom_range(1023, 32);
+      if (!used[knot]) begin
+        used[knot] = 1;
+        knots.push_back(knot);
+      end
+    end
+    knots.sort();
+    knot_bound[ch][0] = 0;
+    for (int i = 0; i < entries - 1; i++) knot_bound[ch][i + 1] = knots[i];
+    knot_bound[ch][entries] = 1024;
+    next_table[ch][0] = gamma_word($urandom_range(1023), 0, 0);
+    for (int i = 0; i < entries - 1; i++)
+      next_table[ch][pattern_order[pattern * (entries - 1) + i]] = gamma_word(knots[i], 0, 0);
+    for (int e = 0; e < entries; e++) begin
+      int base;
+      int slope;
+      case (pattern)
+        0: begin
+          base = ascending_base[ch][e];
+          slope = ascending_slope[ch][e];
+        end
+        1: begin
+          base = (e == 0 ? 7 : 4095) - ascending_base[ch][e];
+          slope = (e == 0 ? 159 : 1023) - ascending_slope[ch][e];
+        end
+        default: begin
+          base = e == 0 ? $urandom_range(7) : $urandom_range(4095);
+          slope = e == 0 ? $urandom_range(127, 32) : $urandom_range(1023);
+        end
+      endcase
+      next_table[ch][e] = gamma_word(next_table[ch][e][9:0], base, slope);
+    end
+  endfunction
+
+  // a code from one of the intervals between knots, often at its ends
+  function automatic bit [9:0] interval_code(int ch);
+    int interval = $urandom_range(entries - 1);
+    int low = knot_bound[ch][interval];
+    int high = knot_bound[ch][interval + 1] - 1;
+    case ($urandom_range(3))
+      0: return 10'(low);
+      1: return 10'(high);
+      default: return 10'($urandom_range(high, low));
+    endcase
+  endfunction
+
+  function automatic int crossing_column(int rail, bit odd);
+    if (!odd) return 2 * rail + 1;
+    return rail == 0 ? plan_columns - 1 : 2 * rail;
+  endfunction
+
+  function automatic int crossing_zone(int rail, bit odd);
+    return (plan_lines / 2 - 1) * 64 + crossing_column(rail, odd);
+  endfunction
+
+  function automatic int rail_of_column(int column, bit odd);
+    return odd ? ((column + 1) / 2) % 8 : (column / 2) % 8;
+  endfunction
+
+  // the last zone row is dim in the crossing columns: a few codes below 32,
+  // the rest 0
+  function automatic void plan_crossing_frame(bit odd);
+    bit crossing [64];
+    int lit [64];
+    for (int i = 0; i < 8; i++) begin
+      crossing[crossing_column(i, odd)] = 1;
+      lit[crossing_column(i, odd)] = $urandom_range(4) == 0 ? 96 : 1 << $urandom_range(5);
+    end
+    planned.delete();
+    planned_groups = plan_columns * 4;
+    for (int line = 0; line < plan_lines; line++)
+      for (int gx = 0; gx < planned_groups; gx++) begin
+        bit [119:0] d;
+        int column = gx / 4;
+        bit dim = crossing[column] && line >= plan_lines - 2;
+        for (int p = 0; p < 4; p++)
+          for (int ch = 0; ch < 3; ch++) begin
+            bit [9:0] code;
+            if (!dim) code = interval_code(ch);
+            else if (line == plan_lines - 2 && gx % 4 == 0 && p == 0 && ch == 0) code = 10'($urandom_range(31, 8));
+            else code = $urandom_range(95) < lit[column] ? 10'($urandom_range(31, 1)) : 10'd0;
+            d[30 * p + 20 - 10 * ch +: 10] = code;
+          end
+        planned.push_back(d);
+      end
+    scene_mode = 2;
+  endfunction
+
+  // zone requests of the planned frame under the pending settings
+  function automatic lpl_model dry_run(int lines);
+    lpl_model m = m0().clone();
+    m.commit();
+    m.accepting = 1;
+    m.blank_open = 0;
+    m.x = 0;
+    m.y = 0;
+    m.frame_col = 0;
+    m.seg_open = 0;
+    for (int line = 0; line < lines; line++)
+      for (int gx = 0; gx < planned_groups; gx++) begin
+        bit eol = gx == planned_groups - 1;
+        m.group(0, 0, eol, eol && line == lines - 1, planned[line * planned_groups + gx]);
+      end
+    void'(m.zone_requests());
+    return m;
+  endfunction
+
+  // half the grants at random, half with the ratio just below an integer
+  function automatic longint pick_grant(longint load);
+    longint edges [$];
+    if (load < 2) return 0;
+    if ($urandom_range(1)) return longint'($urandom_range(int'(load) - 1, 1));
+    for (longint grant = 1; grant < load; grant++)
+      if ((grant * 2048) % load >= load - 8) edges.push_back(grant);
+    if (edges.size() == 0) return longint'($urandom_range(int'(load) - 1, 1));
+    return edges[$urandom_range(edges.size() - 1)];
+  endfunction
+
+  task automatic program_crossings(bit odd);
+    lpl_model m;
+    longint spent [8];
+    for (int i = 0; i < 8; i++) begin
+      bit [31:0] map = 0;
+      for (int j = 0; j < 8; j++) map[4 * j +: 3] = 3'(rail_of_column(8 * i + j, odd));
+      queue_write(A_RAIL_MAP + 12'(4 * i), map);
+    end
+    burst_write();
+    m = dry_run(plan_lines);
+    for (int i = 0; i < 8; i++) spent[i] = 0;
+    for (int z = 0; z < 2048; z++)
+      if (z < crossing_zone(m.rail_of[z % 64], odd)) spent[m.rail_of[z % 64]] += m.zreq[z];
+    for (int i = 0; i < 8; i++)
+      queue_write(A_RAIL_LIMIT + 12'(4 * i), 32'(spent[i] + pick_grant(m.zreq[crossing_zone(i, odd)])));
+    burst_write();
+  endtask
+
+  // the next frame's tables go to the pending copies during the frame, from
+  // a different entry each frame, and must not reach its statistics
+  task automatic write_tables(int first);
+    for (int i = 0; i < entries; i++)
+      for (int ch = 0; ch < 3; ch++) begin
+        int e = (first + i) % entries;
+        queue_write(A_GAMMA + 12'(256 * ch + 4 * e), next_table[ch][e]);
+      end
+    burst_write();
+  endtask
+
+  task automatic check_crossings(bit odd);
+    for (int i = 0; i < 8; i++) begin
+      int z = crossing_zone(i, odd);
+      if (m0().zload[z] == 0 || m0().last_ratio[z] >= 2048)
+        fail($sformatf("bench: rail %0d did not run out in zone %0d", i, z));
+    end
+  endtask
+
+  task automatic gamma_against_rails();
+    program_zones(16, 2);
+    program_shifts(0, 8);
+    program_curve(2048, 0, 0);
+    for (int i = 0; i <= 32; i++) queue_write(A_R2G + 12'(4 * i), i % 2 ? 0 : 2048);
+    queue_write(A_GLOBAL_LIMIT, 32'hFFFF_FFFF);
+    queue_write(A_STEP, 32'hFFF);
+    burst_write();
+    late_ok = 1;
+    gap_pct = 0;
+    hblank_max = 0;
+    make_patterns();
+    for (int ch = 0; ch < 3; ch++) make_table(ch, ch % patterns);
+    write_tables(0);
+    plan_crossing_frame(0);
+    program_crossings(0);
+    commit(1);
+    for (int f = 0; f <= patterns; f++) begin
+      int n = frames_started;
+      fork
+        send_frame(plan_columns * 16, plan_lines, f == 0 ? 0 : blank_after_pass(1, plan_lines / 2));
+        begin
+          for (int ch = 0; ch < 3; ch++) make_table(ch, (f + 1 + ch) % patterns);
+          wait (frames_started == n + 1);
+          wait_until_cycle(sof_target + 2);
+          write_tables((11 * (f + 1)) % entries);
+        end
+      join
+      if (f > 0) check_crossings((f - 1) % 2);
+      plan_crossing_frame((f + 1) % 2);
+      program_crossings((f + 1) % 2);
+      commit(1);
+    end
+    send_frame(plan_columns * 16, plan_lines, blank_after_pass(1, plan_lines / 2));
+    check_crossings(patterns % 2);
+    check_status_and_clear();
   endtask
 
   bit first_done = 0;
