@@ -1,6 +1,9 @@
 Runs
 ====
 
+``signoff.csv`` holds the main figures of the last recorded sign-off run; the
+sign-off command writes it with ``--record`` and compares later runs with it.
+
 Each row is one run of the flow or of the sign-off command. The records named
 in the last column give the failing paths or report lines, the diagnosis and
 the fix that followed. WNS and TNS are setup slack at SS and hold is the worst
@@ -100,3 +103,13 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 12,416 (cells), 23,915 (core)
      - r08-route-from-m2
+   * - r09
+     - 32
+     - sign-off, whole: PASS
+     - +20.3
+     - 0
+     - +2.9
+     - 0
+     - 0 (deck)
+     - 12,416 (cells), 23,915 (core)
+     - r09-signoff-pass
