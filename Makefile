@@ -1,4 +1,8 @@
 DESIGN := lpl
+
+# kit and flow locations, for the scripts as well as make
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 BUILD_DIR ?= build/$(DESIGN)
 
 .DELETE_ON_ERROR:
