@@ -38,7 +38,7 @@ checked against the specification as it then stood.
      - high
      - Rail limits and headroom are 32 bits; the rail loop is timed at that
        width. LOAD_SHIFT is derived from the zone size.
-     - ``test=rails``; rail-loop slack in every placement run
+     - ``test=rails``; rail-loop slack in every placement run (+104.6 ps in r08)
    * - R4
      - A commit at end of frame grants one frame's loads against another
        setting's limits and switches tables under groups in flight.
@@ -51,14 +51,14 @@ checked against the specification as it then stood.
      - medium
      - Both multiplies end their first cycle in carry-save form and add in the
        next; the latency stays 7.
-     - placement timing runs
+     - setup slack at SS in every run from r04 on, and the ``rtl`` equivalence check of r07 to r09
    * - R6
      - A one-cycle gamma commit from the south centre needs over 3,000 wires
        across the west band.
      - medium
      - Each colour's pending table sits beside its active table in the
        estimator; only the register write bus crosses.
-     - placement congestion map
+     - global route with no overflow in runs r05 to r08
    * - R7
      - A short blank cuts the last pass at the same zone every frame, so the
        same zones keep an old boost.
