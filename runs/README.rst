@@ -113,3 +113,13 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 12,416 (cells), 23,915 (core)
      - r09-signoff-pass
+   * - r10
+     - 32
+     - make signoff, clean checkout: PASS
+     - +20.3
+     - 0
+     - +2.9
+     - 0
+     - 0 (deck)
+     - 12,416 (cells), 23,915 (core)
+     - r10-clean-signoff.txt
