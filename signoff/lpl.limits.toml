@@ -70,3 +70,14 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# outline frozen at RTL freeze: 223.02 x 111.51 um die from 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24869.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
