@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] units.tcl]
+file mkdir $report_dir
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -9,9 +11,11 @@ foreach master $macro_masters {
 }
 read_def $build_dir/3_place.def
 
-# cells and macros over the lower metals; the mesh above M6 would hide them
-set options {}
-foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
-  lappend options -display_option [list Layers/$layer false]
-}
-save_image -resolution 0.1 {*}$options $report_dir/place.png
+set block [ord::get_db_block]
+set groups [instance_groups $block]
+
+# highlights and labels need the running GUI
+gui::show {
+  save_floorplan $block $groups $report_dir/place.png 2400 \
+    "Placement of lpl from 3_place.def, drawn by flow/place_picture.tcl with supply hidden"
+} false
