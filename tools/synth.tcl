@@ -29,7 +29,9 @@ read_rtl -top lpl -parameter GAMMA_ENTRIES=$gamma_entries {*}$rtl_files
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# Registers behind an instantiated clock gate get no second, inferred gate below it, which
+# would put them a gate's delay and a tree's depth behind the rest of the clock tree.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -not_behind_gates
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
