@@ -7,6 +7,14 @@ create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 150 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
+# transition limits
+# A tenth of the functional core_clk period (740.7 ps) on clock paths and a quarter on data paths,
+# in both modes. The clock tree is built to the clock limit at the slow corner.
+set clock_transition_limit 74
+set data_transition_limit 185
+set_max_transition -clock_path $clock_transition_limit [all_clocks]
+set_max_transition -data_path $data_transition_limit [all_clocks]
+
 # derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -607,10 +607,22 @@ straps over each macro. The static drop allowed per rail is 3% of 0.63 V
 Clock tree
 ----------
 
-``core_clk`` enters at the south centre and is carried by a balanced buffer
-trunk to eight taps spread over the core, from which the tree builder drives
-the registers and the clock gates. The input port register on the west edge
-and the output port register on the east edge must lie within 30 ps of the
-mean arrival. The SRAMs' clock pins hang on the register tree through their
-own buffers, about 20 ps ahead of the register mean, and not on a separate
-macro tree. ``hclk`` has its own small tree in the fabric domain.
+``core_clk`` enters at the south centre. One tree, built from the port,
+drives every register and clock gate, and balances the registers behind each
+gate against the ungated ones. Gates whose registers lie far apart are copied.
+No clock gate stands behind another, since synthesis infers no gate for
+registers that an instantiated gate already clocks. The registers' insertion
+delay must lie within a range of 60 ps at the slow corner, and the input port
+register on the west edge and the output port register on the east edge
+within 30 ps of the mean arrival. The tree is built with a skew bound of 40 ps,
+leaving the rest for legalization and routing.
+
+The clock path transition limit is a tenth of the ``core_clk`` period (74 ps)
+and the data path limit a quarter (185 ps), in both modes. The tree is built to
+the clock limit at the slow corner, and the clock slew is read on the final
+layout at every pin of the tree in both modes and at every corner.
+
+The SRAMs' clock pins hang on the register tree through their own buffers,
+about 20 ps ahead of the register mean, and not on a separate macro tree. Their
+offset is reported apart from the registers' range. ``hclk`` has its own small
+tree in the fabric domain.

@@ -53,20 +53,14 @@ set fill_cells [concat {*}[lmap flavor {R L SL} { list FILLERxp5_ASAP7_75t_$flav
 
 # clock tree
 set clock_root_cell BUFx16f_ASAP7_75t_L
-set clock_trunk_cell BUFx12f_ASAP7_75t_L
 set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_tap_columns 8
-set clock_tap_rows 1
-set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_max_skew 40
 set clock_balance_tolerance 12
-set clock_balance_rounds 10
-set clock_balance_sample 40
-set clock_pins_per_net 8
+set clock_pins_per_net 3
 set clock_ps_per_um 1.0
-set clock_sram_cell BUFx6f_ASAP7_75t_L
+set clock_sram_cell BUFx12f_ASAP7_75t_L
 set sram_buffer_delay 20
 set sram_clock_advance 20
-set clock_max_slew 50
 
 # repair
 set repair_setup_margin 10

@@ -80,3 +80,28 @@ proc report_slacks {scenes} {
             [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
     }
 }
+
+# cells of a clock's tree, and the hold buffers that repair added
+proc report_clock_cells {clock_port} {
+    set buffers 0
+    set gates 0
+    set pending [list [get_full_name [get_nets -of_objects [get_ports $clock_port]]]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+            set cell [get_property $pin instance]
+            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                incr buffers
+            } elseif {[get_property $cell is_clock_gate]} {
+                incr gates
+            } else {
+                continue
+            }
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend pending [get_full_name [get_nets -of_objects $output]]
+            }
+        }
+    }
+    puts [format "%s: %d clock buffers, %d clock gates; %d hold buffers in the design" \
+        $clock_port $buffers $gates [llength [get_cells -quiet hold*]]]
+}

@@ -15,7 +15,7 @@ foreach lib $slow_libs {
 read_verilog $netlist_file
 link_design $design
 
-# core size from cell and macro area
+# cell and macro area against the frozen core
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -63,10 +63,6 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site_object getWidth]) / $dbu}]
 set row_height [expr {double([$site_object getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_target / $core_aspect)}]
-set core_rows [expr {int(round($core_width * $core_aspect / $row_height))}]
-set core_sites [expr {int(round($core_rows * $row_height / $core_aspect / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 

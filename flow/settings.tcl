@@ -32,6 +32,12 @@ set tap_master TAPCELL_ASAP7_75t_R
 # floorplan
 set core_utilization 0.63
 set core_aspect 0.5
+
+# The outline was sized at RTL freeze from the synthesized cell area (flops counted as scan flops)
+# and the macros at core_utilization, and stays fixed since.
+set core_sites 4050
+set core_rows 405
+
 set core_margin 1.08
 set zone_channel 6.0
 set gain_channel 10.0
