@@ -609,7 +609,8 @@ Clock tree
 
 ``core_clk`` enters at the south centre. One tree, built from the port,
 drives every register and clock gate, and balances the registers behind each
-gate against the ungated ones. Gates whose registers lie far apart are copied.
+gate against the ungated ones. It may copy a gate whose registers lie far
+apart.
 No clock gate stands behind another, since synthesis infers no gate for
 registers that an instantiated gate already clocks. The registers' insertion
 delay must lie within a range of 60 ps at the slow corner, and the input port

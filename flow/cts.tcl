@@ -33,8 +33,8 @@ set root_net [get_full_name [get_nets -of_objects [get_ports $core_clock_port]]]
 
 # tree
 # The tree builder balances the whole of core_clk at once, the branches behind
-# clock gates included, copying a gate where its registers lie far apart. The
-# skew bound keeps it from spending skew on data paths.
+# clock gates included, and may copy a gate whose registers lie far apart.
+# The skew bound keeps it from spending skew on data paths.
 clock_tree_synthesis -root_buf $clock_root_cell \
     -buf_list $clock_tree_cells \
     -max_skew $clock_max_skew \

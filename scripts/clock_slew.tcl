@@ -36,6 +36,15 @@ rename sdc_set_max_transition set_max_transition
 set_propagated_clock [all_clocks]
 read_spef $spef
 
+set unlimited {}
+foreach clock [all_clocks] {
+    if {![dict exists $clock_limits [get_name $clock]]} { lappend unlimited [get_name $clock] }
+}
+if {[llength $unlimited]} {
+    puts "clock_slew: FAIL $mode $corner: no clock path transition limit for [join $unlimited {, }]"
+    exit 1
+}
+
 # slew at every pin of the clock network
 # The network is walked from each clock's source through the cells whose
 # outputs carry the clock: buffers, inverters, gates and muxes.
@@ -80,7 +89,10 @@ foreach pin $pins {
     set slew [get_property $pin slew_max]
     incr checked
     if {$worst eq "" || $slew > [lindex $worst 1]} { set worst [list [get_full_name $pin] $slew $limit] }
-    if {$limit ne "" && $slew > $limit} {
+    if {$limit eq ""} {
+        puts "clock_slew: FAIL $mode $corner: [get_full_name $pin] carries no clock with a limit"
+        incr failures
+    } elseif {$slew > $limit} {
         puts [format "clock_slew: FAIL %s %s: %s slew %.1f over the limit %.1f" $mode $corner [get_full_name $pin] $slew $limit]
         incr failures
     }
@@ -90,8 +102,7 @@ if {!$checked} {
     exit 1
 }
 lassign $worst pin slew limit
-puts [format "clock_slew: %s %s: %d clock pins, the slowest %s at %.1f (limit %s)" $mode $corner $checked $pin $slew \
-    [expr {$limit eq "" ? "none set" : $limit}]]
+puts [format "clock_slew: %s %s: %d clock pins, the slowest %s at %.1f (limit %s)" $mode $corner $checked $pin $slew $limit]
 
 report_clock_skew
 report_clock_latency
