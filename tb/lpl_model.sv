@@ -7,8 +7,7 @@ package lpl_model_pkg;
   localparam int T_PASS  = 2125;
   localparam int T_END   = 18506;
 
-  localparam int GAMMA_ENTRIES = 32;
-  localparam int LATENCY       = 7;
+  localparam int LATENCY = 7;
 
   // READY rises between these bounds after core_rst_n rises: a sweep of
   // 256 words at one word a cycle cannot end sooner, and the upper bound
@@ -46,26 +45,6 @@ package lpl_model_pkg;
     bit [15:0]  y;
   } out_group_t;
 
-  function automatic bit [31:0] reg_mask(int w);
-    if (w == W_ZONE_SIZE)                          return 32'h03FF_07F8;
-    if (w == W_INTERP_STEP)                        return 32'h0FFF_0FFF;
-    if (w == W_SHIFTS)                             return 32'h0000_0F0F;
-    if (w == W_GLOBAL_LIMIT)                       return 32'hFFFF_FFFF;
-    if (w == W_STEP)                               return 32'h0000_0FFF;
-    if (w >= W_RAIL_LIMIT && w < W_RAIL_LIMIT + 8) return 32'hFFFF_FFFF;
-    if (w >= W_RAIL_MAP && w < W_RAIL_MAP + 8)     return 32'h7777_7777;
-    if (w >= W_CURVE && w < W_CURVE + 32)          return 32'h0007_0FFF;
-    if (w >= W_R2G && w < W_R2G + 33)              return 32'h0000_0FFF;
-    for (int ch = 0; ch < 3; ch++)
-      if (w >= W_GAMMA + 64 * ch && w < W_GAMMA + 64 * ch + GAMMA_ENTRIES)
-        return 32'hFFFF_FFFF;
-    return 32'h0;
-  endfunction
-
-  function automatic bit reg_mapped(int w);
-    return w == W_CTRL || w == W_STATUS || w == W_EXTENT || reg_mask(w) != 0;
-  endfunction
-
   function automatic bit [31:0] reg_reset(int w);
     if (w == W_ZONE_SIZE)    return (32'd135 << 16) | (32'd15 << 3);
     if (w == W_INTERP_STEP)  return (32'd30 << 16) | 32'd34;
@@ -92,7 +71,28 @@ package lpl_model_pkg;
     return a + (((b - a) * w + 2048) >>> 12);
   endfunction
 
-  class lpl_model;
+  class lpl_model #(int GAMMA_ENTRIES = 32);
+
+    // register map
+    static function bit [31:0] reg_mask(int w);
+      if (w == W_ZONE_SIZE)                          return 32'h03FF_07F8;
+      if (w == W_INTERP_STEP)                        return 32'h0FFF_0FFF;
+      if (w == W_SHIFTS)                             return 32'h0000_0F0F;
+      if (w == W_GLOBAL_LIMIT)                       return 32'hFFFF_FFFF;
+      if (w == W_STEP)                               return 32'h0000_0FFF;
+      if (w >= W_RAIL_LIMIT && w < W_RAIL_LIMIT + 8) return 32'hFFFF_FFFF;
+      if (w >= W_RAIL_MAP && w < W_RAIL_MAP + 8)     return 32'h7777_7777;
+      if (w >= W_CURVE && w < W_CURVE + 32)          return 32'h0007_0FFF;
+      if (w >= W_R2G && w < W_R2G + 33)              return 32'h0000_0FFF;
+      for (int ch = 0; ch < 3; ch++)
+        if (w >= W_GAMMA + 64 * ch && w < W_GAMMA + 64 * ch + GAMMA_ENTRIES)
+          return 32'hFFFF_FFFF;
+      return 32'h0;
+    endfunction
+
+    static function bit reg_mapped(int w);
+      return w == W_CTRL || w == W_STATUS || w == W_EXTENT || reg_mask(w) != 0;
+    endfunction
 
     // settings
     bit [31:0] pend [1024];
@@ -171,8 +171,8 @@ package lpl_model_pkg;
       for (int z = 0; z < 2048; z++) zone[z] = 0;
     endfunction
 
-    function lpl_model clone();
-      lpl_model m = new();
+    function lpl_model #(GAMMA_ENTRIES) clone();
+      lpl_model #(GAMMA_ENTRIES) m = new();
       m.pend = pend;
       m.act = act;
       m.update = update;
@@ -217,7 +217,7 @@ package lpl_model_pkg;
       return m;
     endfunction
 
-    function bit same_state(lpl_model m);
+    function bit same_state(lpl_model #(GAMMA_ENTRIES) m);
       if (m.update != update || m.overrun != overrun || m.long_line != long_line ||
           m.extra_lines != extra_lines || m.last_col != last_col || m.last_row != last_row ||
           m.in_reset != in_reset || m.accepting != accepting || m.x != x || m.y != y ||

@@ -1,8 +1,12 @@
 `timescale 1ns / 1ps
 
-module lpl_tb;
+module lpl_tb #(
+  parameter int GAMMA_ENTRIES = 32
+);
 
   import lpl_model_pkg::*;
+
+  typedef lpl_model #(GAMMA_ENTRIES) model_t;
 
   localparam realtime HCLK_NS = 5.0;
   localparam int FULL_BLANK = T_END + 64;
@@ -102,7 +106,7 @@ module lpl_tb;
 
   // candidate models; more than one only while an order-free outcome is open
 
-  lpl_model cands [$];
+  model_t cands [$];
 
   function automatic void fail(string msg);
     $display("BENCH FAIL: %s (test %s, seed %0d, cycle %0d, time %0t)", msg, test, seed, cyc, $realtime);
@@ -110,7 +114,7 @@ module lpl_tb;
   endfunction
 
   function automatic void dedupe();
-    lpl_model keep [$];
+    model_t keep [$];
     foreach (cands[i]) begin
       bit dup = 0;
       foreach (keep[j])
@@ -120,7 +124,7 @@ module lpl_tb;
     cands = keep;
   endfunction
 
-  function automatic lpl_model m0();
+  function automatic model_t m0();
     return cands[0];
   endfunction
 
@@ -238,7 +242,7 @@ module lpl_tb;
     end
   endtask
 
-  function automatic void remove_applied(lpl_model m, int id);
+  function automatic void remove_applied(model_t m, int id);
     foreach (m.applied[j])
       if (m.applied[j] == id) begin
         m.applied.delete(j);
@@ -246,7 +250,7 @@ module lpl_tb;
       end
   endfunction
 
-  function automatic bit was_applied(lpl_model m, int id);
+  function automatic bit was_applied(model_t m, int id);
     foreach (m.applied[j])
       if (m.applied[j] == id) return 1;
     return 0;
@@ -254,9 +258,9 @@ module lpl_tb;
 
   // the write may or may not have reached the core
   function automatic void fork_either(ahb_txn t);
-    lpl_model more [$];
+    model_t more [$];
     foreach (cands[i]) begin
-      lpl_model c;
+      model_t c;
       remove_applied(cands[i], t.id);
       c = cands[i].clone();
       c.write(t.addr, t.wdata);
@@ -271,11 +275,11 @@ module lpl_tb;
   int sof_races = 0;
 
   function automatic void fork_before_sof(ahb_txn t);
-    lpl_model more [$];
+    model_t more [$];
     sof_races++;
     foreach (cands[i])
       if (!was_applied(cands[i], t.id)) begin
-        lpl_model c = cands[i].clone();
+        model_t c = cands[i].clone();
         c.write(t.addr, t.wdata);
         c.applied.push_back(t.id);
         more.push_back(c);
@@ -298,7 +302,7 @@ module lpl_tb;
   endfunction
 
   function automatic void check_read(ahb_txn t);
-    lpl_model keep [$];
+    model_t keep [$];
     string    msg = "";
     foreach (cands[i]) begin
       bit [31:0] either;
@@ -675,7 +679,7 @@ module lpl_tb;
 
   always @(negedge core_clk) begin
     if (monitor_on) begin
-      lpl_model keep [$];
+      model_t keep [$];
       string    msg;
       string    m;
       bit       all_ok;
@@ -894,21 +898,22 @@ module lpl_tb;
 
   task automatic test_ahb();
     ahb_txn q [$];
-    bit [11:0] unmapped [$] = '{12'h060, 12'h07C, 12'h184, 12'h200, 12'h3FC, 12'h480, 12'h4FC,
-                                12'h580, 12'h67C, 12'h700, 12'hFFC};
+    bit [11:0] unmapped [$] = '{12'h060, 12'h07C, 12'h184, 12'h200, 12'h3FC, A_GAMMA + 12'(4 * GAMMA_ENTRIES),
+                                12'h4FC, A_GAMMA + 12'(256 + 4 * GAMMA_ENTRIES),
+                                A_GAMMA + 12'(512 + 4 * GAMMA_ENTRIES), 12'h700, 12'hFFC};
     wait_ready();
 
     // reset values
     for (int w = 0; w < 1024; w++)
-      if (reg_mapped(w) || w % 5 == 0) burst_addr.push_back(12'(4 * w));
+      if (model_t::reg_mapped(w) || w % 5 == 0) burst_addr.push_back(12'(4 * w));
     burst_read();
 
     // every register word with random data
     for (int w = 0; w < 1024; w++)
-      if (reg_mapped(w)) queue_write(12'(4 * w), $urandom);
+      if (model_t::reg_mapped(w)) queue_write(12'(4 * w), $urandom);
     burst_write();
     for (int w = 0; w < 1024; w++)
-      if (reg_mapped(w)) burst_addr.push_back(12'(4 * w));
+      if (model_t::reg_mapped(w)) burst_addr.push_back(12'(4 * w));
     burst_read();
 
     // ERROR for other sizes and unaligned addresses, without effect
@@ -1414,8 +1419,8 @@ module lpl_tb;
   endfunction
 
   // zone requests of the planned frame under the pending settings
-  function automatic lpl_model dry_run(int lines);
-    lpl_model m = m0().clone();
+  function automatic model_t dry_run(int lines);
+    model_t m = m0().clone();
     m.commit();
     m.accepting = 1;
     m.blank_open = 0;
@@ -1444,7 +1449,7 @@ module lpl_tb;
   endfunction
 
   task automatic program_crossings(bit odd);
-    lpl_model m;
+    model_t m;
     longint spent [8];
     for (int i = 0; i < 8; i++) begin
       bit [31:0] map = 0;
@@ -1832,9 +1837,11 @@ module lpl_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    if (GAMMA_ENTRIES < 8 || GAMMA_ENTRIES > 40)
+      fail($sformatf("GAMMA_ENTRIES %0d is outside the accepted 8 to 40", GAMMA_ENTRIES));
     void'($urandom(seed));
     begin
-      lpl_model first;
+      model_t first;
       first = new();
       cands.push_back(first);
     end
