@@ -13,6 +13,7 @@ MACRO_MODELS := models/fakeram7_256x32.v models/fakeram_256x64.v
 
 poppy_run = timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) $(POPPY) sim --threads $(CHECK_THREADS) \
   --build-threads $(CHECK_THREADS)
+poppy_unpinned = timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 
 # threshold shells
 # The kit models only the RVT cells, so each LVT and SLVT cell of the netlist gets a shell
@@ -106,3 +107,74 @@ xprop-sim: $(XPROP_RTL_FILES) tb/xprop_tb.sv models/ICGx1_ASAP7_75t_R.v $(MACRO_
 	[ $$failed -eq 0 ] || { echo "xprop-sim: $$failed runs failed"; exit 1; }; \
 	[ $$(echo "$$signatures" | wc -l) -eq 1 ] \
 	  || { echo "xprop-sim: the runs disagree on the control outputs"; exit 1; }
+
+# testbench over the size parameter
+# Each value of GAMMA_ENTRIES gets its own folder and a configuration that sets it on the bench
+# and on the design, since the bench itself overrides no parameter of the design. Every run of
+# design.json must pass at every value, and the workload run must show 4 pixels a cycle and
+# the same latency at every value, at most 8 cycles. The runs are not pinned to CPUs.
+BENCH_PARAM_VALUES ?= 8 32 40
+BENCH_PARAM_DIR := $(BUILD_DIR)/bench_params
+BENCH_PARAM_REPORT := $(BUILD_DIR)/reports/bench_params.rpt
+BENCH_PARAM_LOG := $(BUILD_DIR)/logs/bench_params.log
+BENCH_PARAM_MODELS := models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS)
+
+design_field = python3 -c 'import functools, json, sys; \
+  value = functools.reduce(lambda v, k: v[int(k)] if isinstance(v, list) else v[k], sys.argv[1:], json.load(open("design.json"))); \
+  print("\n".join(map(str, value)) if isinstance(value, list) else value)'
+
+.PHONY: bench-params
+bench-params: design.json $(BENCH_PARAM_MODELS)
+	rm -rf $(BENCH_PARAM_DIR) $(BENCH_PARAM_REPORT) $(BENCH_PARAM_LOG)
+	mkdir -p $(BENCH_PARAM_DIR) $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	@$(design_field) files > $(BENCH_PARAM_DIR)/rtl.txt && \
+	$(design_field) bench files > $(BENCH_PARAM_DIR)/bench.txt && \
+	$(design_field) bench plusargs > $(BENCH_PARAM_DIR)/runs.txt && \
+	$(design_field) clocks 0 period_ns > $(BENCH_PARAM_DIR)/period.txt \
+	  || { echo "bench-params: design.json could not be read"; exit 1; }
+	@grep -qx '+test=workload' $(BENCH_PARAM_DIR)/runs.txt \
+	  || { echo "bench-params: design.json has no run +test=workload"; exit 1; }
+	@period=$$(cat $(BENCH_PARAM_DIR)/period.txt); \
+	failed=0; latencies=""; \
+	for value in $(BENCH_PARAM_VALUES); do \
+	  dir=$(BENCH_PARAM_DIR)/gamma_$$value; \
+	  mkdir -p $$dir; \
+	  printf 'config lpl_tb_params;\n  design work.lpl_tb;\n  instance lpl_tb use #(.GAMMA_ENTRIES(%s));\n  instance lpl_tb.dut use #(.GAMMA_ENTRIES(%s));\nendconfig\n' \
+	    $$value $$value > $$dir/params.sv; \
+	  runs=0; passed=0; \
+	  while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+	    log=$$dir/$$name.log; \
+	    runs=$$((runs + 1)); status=0; start=$$(date +%s); \
+	    $(poppy_unpinned) --cache $$dir/cache --top lpl_tb_params --timescale 1ns/1ps \
+	      $$(cat $(BENCH_PARAM_DIR)/rtl.txt) $(BENCH_PARAM_MODELS) $$(cat $(BENCH_PARAM_DIR)/bench.txt) $$dir/params.sv \
+	      $$plusargs +period_ns=$$period < /dev/null > $$log 2>&1 || status=$$?; \
+	    echo "GAMMA_ENTRIES $$value, $$name: exit $$status after $$(( $$(date +%s) - start )) s" >> $(BENCH_PARAM_LOG); \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      reason=$$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $$log || tail -n 1 $$log); \
+	      [ $$status -eq 124 ] && reason="time-out after $(CHECK_TIMEOUT) s"; \
+	      echo "  $$name failed, exit $$status: $$reason" >> $$dir/failures.txt; \
+	    fi; \
+	  done < $(BENCH_PARAM_DIR)/runs.txt; \
+	  figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name { value = $$3 } END { print value }' $$dir/test=workload.log; }; \
+	  pixels=$$(figure pixels_per_cycle); latency=$$(figure latency_cycles); cycles=$$(figure cycles); \
+	  echo "GAMMA_ENTRIES $$value: $$passed of $$runs runs passed; workload pixels_per_cycle $${pixels:-none}, latency_cycles $${latency:-none}, cycles $${cycles:-none}" >> $(BENCH_PARAM_REPORT); \
+	  [ -f $$dir/failures.txt ] && cat $$dir/failures.txt >> $(BENCH_PARAM_REPORT); \
+	  if [ $$runs -eq 0 ] || [ $$passed -ne $$runs ]; then \
+	    failed=$$((failed + 1)); \
+	  elif ! awk -v value="$$pixels" 'BEGIN { exit !(value ~ /^[0-9.]+$$/ && value + 0 == 4) }'; then \
+	    echo "  the workload run does not show 4 pixels per cycle" >> $(BENCH_PARAM_REPORT); failed=$$((failed + 1)); \
+	  elif ! echo "$$latency" | grep -qE '^[0-9]+$$' || [ $$latency -gt 8 ]; then \
+	    echo "  the workload run does not show a latency of at most 8 cycles" >> $(BENCH_PARAM_REPORT); failed=$$((failed + 1)); \
+	  else \
+	    latencies="$$latencies $$latency"; \
+	  fi; \
+	done; \
+	if [ $$(echo $$latencies | tr ' ' '\n' | sort -u | wc -l) -gt 1 ]; then \
+	  echo "the latency differs between the values:$$latencies" >> $(BENCH_PARAM_REPORT); failed=$$((failed + 1)); \
+	fi; \
+	cat $(BENCH_PARAM_REPORT); \
+	[ $$failed -eq 0 ] || { echo "bench-params: $$failed failures"; exit 1; }; \
+	echo "bench-params: $(words $(BENCH_PARAM_VALUES)) values passed"
