@@ -196,6 +196,7 @@ module lpl_tb #(
     bit [31:0] rdata;
     realtime   t_addr;
     int        id;
+    int        other_waits;
 
     function new(bit write, bit [11:0] addr, bit [31:0] wdata = 0, bit [2:0] size = 3'd2,
                  bit [1:0] trans = 2'b10, bit sel = 1'b1);
@@ -215,6 +216,15 @@ module lpl_tb #(
   function automatic ahb_txn txn(bit write, bit [11:0] addr, bit [31:0] wdata = 0,
                                  bit [2:0] size = 3'd2, bit [1:0] trans = 2'b10, bit sel = 1'b1);
     ahb_txn t = new(write, addr, wdata, size, trans, sel);
+    return t;
+  endfunction
+
+  // a transfer to another slave, whose data phase has the given wait states
+  function automatic ahb_txn other_txn(int waits);
+    bit [11:0] targets [4] = '{A_CTRL, A_STEP, A_GLOBAL_LIMIT, A_CURVE + 12};
+    ahb_txn t = new(1'($urandom), targets[$urandom_range(3)], $urandom, 3'($urandom),
+                    $urandom_range(1) ? 2'b10 : 2'b11, 1'b0);
+    t.other_waits = waits;
     return t;
   endfunction
 
@@ -367,6 +377,7 @@ module lpl_tb #(
     bit     error_first;
     int     next;
     int     waits;
+    int     other_left;
 
     have_ap = 0;
     have_dp = 0;
@@ -374,6 +385,7 @@ module lpl_tb #(
     error_first = 0;
     next = 0;
     waits = 0;
+    other_left = 0;
     if (!aligned) begin
       @(posedge hclk);
       while (!hresetn) @(posedge hclk);
@@ -384,7 +396,7 @@ module lpl_tb #(
       next = 1;
     end
     drive_address(have_ap, ap);
-    while (have_ap || have_dp || dp_idle) begin
+    while (have_ap || have_dp || dp_idle || other_left > 0) begin
       @(posedge hclk);
       if (!hresetn) begin
         if (have_dp) ahb_abandon(dp);
@@ -415,6 +427,8 @@ module lpl_tb #(
           end else begin
             dp_idle = 1;
           end
+        end else if (have_ap && ap.trans[1]) begin
+          other_left = ap.other_waits;
         end
         have_ap = 0;
         if (next < q.size()) begin
@@ -424,8 +438,16 @@ module lpl_tb #(
         end
         drive_address(have_ap, ap);
         hwdata = have_dp ? dp.wdata : $urandom;
+        if (other_left > 0) hready_hold = 1'b1;
       end else if (hready_hold) begin
         if (have_dp || dp_idle) fail("bench: HREADY held low during a data phase");
+        if (other_left > 0) begin
+          other_left--;
+          if (other_left == 0) begin
+            #0.1;
+            hready_hold = 1'b0;
+          end
+        end
       end else begin
         waits++;
         if (dp_idle) fail("IDLE or BUSY transfer got a wait state");
@@ -719,6 +741,26 @@ module lpl_tb #(
   always @(posedge core_clk)
     if (!core_rst_n) sof_seen = sof_cycles.size();
 
+  // bus monitor
+  // Outside its own data phases the slave must give HREADYOUT high and OKAY
+  // in every cycle, whatever hsel, htrans and hready are.
+  bit slave_phase = 0;
+  int unselected_cycles = 0;
+  int other_wait_cycles = 0;
+
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1) begin
+      slave_phase = 0;
+    end else begin
+      if (!slave_phase && (hreadyout !== 1'b1 || hresp !== 1'b0))
+        fail($sformatf("HREADYOUT %b and HRESP %b outside a data phase of the slave (hsel %b, htrans %b, hready %b)",
+                       hreadyout, hresp, hsel, htrans, hready));
+      if (!slave_phase && hsel !== 1'b1) unselected_cycles++;
+      if (!slave_phase && hready !== 1'b1) other_wait_cycles++;
+      if (hready === 1'b1) slave_phase = hsel === 1'b1 && htrans[1] === 1'b1;
+    end
+  end
+
   // watchdog
 
   initial begin
@@ -1008,6 +1050,34 @@ module lpl_tb #(
     rd_check(A_STATUS);
     wr(A_STATUS, 32'h7);
     rd_check(A_STATUS);
+
+    // transfers to other slaves, some with wait states of their own, before,
+    // between and right after transfers to this slave; the bus monitor checks
+    // HREADYOUT in every cycle, and none of them may take effect
+    q.push_back(other_txn(0));
+    q.push_back(other_txn(3));
+    q.push_back(txn(1, A_STEP, 32'h5A5));
+    q.push_back(other_txn(2));
+    q.push_back(txn(0, A_STEP));
+    q.push_back(other_txn(1));
+    q.push_back(other_txn(0));
+    q.push_back(txn(1, A_CURVE + 12, 32'h0003_0777));
+    q.push_back(other_txn(4));
+    q.push_back(txn(1, A_GLOBAL_LIMIT, 32'h0BAD_F00D));
+    q.push_back(other_txn(0));
+    q.push_back(txn(0, A_GLOBAL_LIMIT, 0, 3'd2, 2'b11));
+    q.push_back(other_txn(2));
+    ahb_run(q);
+    q.delete();
+    for (int i = 0; i < 12; i++) q.push_back(other_txn(i % 3));
+    ahb_run(q);
+    q.delete();
+    rd_check(A_CTRL);
+    rd_check(A_STEP);
+    rd_check(A_GLOBAL_LIMIT);
+    rd_check(A_CURVE + 12);
+    $display("bus monitor: %0d cycles with hsel low and %0d in wait states of another slave, outside the slave's data phases",
+             unselected_cycles, other_wait_cycles);
     if (bus_errors != 21) fail($sformatf("%0d ERROR responses, expected 21", bus_errors));
   endtask
 
