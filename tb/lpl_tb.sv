@@ -99,7 +99,24 @@ module lpl_tb #(
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  always #(HCLK_NS / 2.0) hclk = ~hclk;
+  // A request stretches one low phase of hclk so that its next rising edge
+  // comes HCLK_ALIGN_NS after a core_clk rising edge. That sets the phase of
+  // the two clocks, so that a transfer reaches the core in a known cycle.
+  localparam realtime HCLK_ALIGN_NS = 0.1;
+
+  bit hclk_align = 0;
+  int hclk_aligned = 0;
+
+  initial forever begin
+    #(HCLK_NS / 2.0);
+    if (!hclk && hclk_align) begin
+      @(posedge core_clk);
+      #(HCLK_ALIGN_NS);
+      hclk_align = 0;
+      hclk_aligned++;
+    end
+    hclk = ~hclk;
+  end
 
   longint cyc = 0;
   always @(posedge core_clk) cyc <= cyc + 1;
@@ -610,6 +627,7 @@ module lpl_tb #(
   bit video_early;
   int video_posted = 0;
   int video_finished = 0;
+  longint sof_at = -1;
 
   initial forever begin
     wait (video_posted > video_finished);
@@ -632,6 +650,12 @@ module lpl_tb #(
     @(negedge core_clk);
     target = blank == 0 || eof_cycle < 0 ? cyc + 2 : eof_cycle + blank;
     if (blank == 0 && eof_cycle >= 0 && target < eof_cycle + 32) target = eof_cycle + 32;
+    if (sof_at >= 0) begin
+      if (sof_at < cyc + 1 || (eof_cycle >= 0 && sof_at < eof_cycle + 32))
+        fail($sformatf("bench: aimed start of frame in cycle %0d cannot be met", sof_at));
+      target = sof_at;
+      sof_at = -1;
+    end
     if (target < cyc + 1) begin
       if (!late_ok && core_rst_n && !m0().in_reset)
         fail($sformatf("bench: start of frame due in cycle %0d, now %0d", target, cyc));
@@ -680,6 +704,22 @@ module lpl_tb #(
     end
     drive_idle();
     frames_sent++;
+  endtask
+
+  // hclk is aligned and the transfers start at the aligned edge, and the next
+  // start of frame is in the input port register offset cycles after the
+  // core cycle of that edge (the anchor)
+  task automatic aimed_frame(ahb_txn q [$], int width, int lines, int offset, output longint anchor);
+    int aligned_before = hclk_aligned;
+    if (video_posted != video_finished || bus_posted != bus_finished) fail("bench: aimed frame on a busy bus or source");
+    hclk_align = 1;
+    wait (hclk_aligned != aligned_before);
+    anchor = cyc;
+    sof_at = anchor + offset;
+    fork
+      ahb_run(q, 1);
+      send_frame(width, lines, 0);
+    join
   endtask
 
   task automatic wait_cycles(int n);
@@ -1142,6 +1182,112 @@ module lpl_tb #(
     send_frame(128, 8, blank_after_pass(1, 4) + 40);
     commit(1);
     send_frame(128, 8, blank_after_pass(1, 4) + 40);
+    commit_cycle_tests();
+  endtask
+
+  // writes that the core applies in the cycle of a commit
+
+  // a write of UPDATE started at the aligned edge either reaches the start of
+  // frame offset cycles after the anchor or waits for the next one
+  task automatic probe_update(int offset, output bit committed);
+    ahb_txn q [$];
+    bit [31:0] ctrl;
+    longint anchor;
+    wait_until_cycle(eof_cycle + 40);
+    q.push_back(txn(1, A_CTRL, 32'h3));
+    aimed_frame(q, 128, 4, offset, anchor);
+    rd(A_CTRL, ctrl);
+    committed = !ctrl[1];
+    if (!committed) send_frame(128, 4, 0);
+  endtask
+
+  // The commit takes UPDATE from its register, so a write of UPDATE in the
+  // cycle of a commit is the last one that the commit misses. The offset of
+  // that start of frame is the cycle in which the core applies a write started
+  // at the aligned edge, since every register write takes the same path.
+  task automatic find_apply_offset(output int offset);
+    int lo = 2;
+    int hi = 48;
+    bit committed;
+    probe_update(lo, committed);
+    if (committed) fail($sformatf("bench: a write of UPDATE reached a start of frame %0d cycles after the aligned edge", lo));
+    probe_update(hi, committed);
+    if (!committed) fail($sformatf("bench: a write of UPDATE missed a start of frame %0d cycles after the aligned edge", hi));
+    while (hi - lo > 1) begin
+      int mid = (lo + hi) / 2;
+      probe_update(mid, committed);
+      if (committed) hi = mid;
+      else lo = mid;
+    end
+    offset = lo;
+    $display("commit cycle: a write at the aligned edge is applied in the cycle of a start of frame %0d cycles later", offset);
+  endtask
+
+  // the register holds old_data, UPDATE is set, and new_data is written so that
+  // the core applies it delta cycles after the start of frame's commit; the next
+  // frame shows the fallback gain of the blank, which depends on the committed value
+  task automatic commit_collision(bit [11:0] addr, bit [31:0] old_data, bit [31:0] new_data, int offset, int delta);
+    ahb_txn q [$];
+    longint anchor;
+    longint sof_cycle;
+    int w = addr >> 2;
+    bit [31:0] expected = delta < 0 ? new_data : old_data;
+    wr(addr, old_data);
+    commit(1);
+    send_frame(128, 4, 0);
+    commit(1);
+    wait_until_cycle(eof_cycle + 40);
+    q.push_back(txn(1, addr, new_data));
+    aimed_frame(q, 128, 4, offset - delta, anchor);
+    sof_cycle = anchor + offset - delta;
+    send_frame(128, 4, T_SCALE + 40);
+    wait_cycles(LATENCY + 2);
+    rd_check(addr);
+    if (cands.size() != 1)
+      fail($sformatf("bench: the frames after the commit in cycle %0d do not tell the old value of 0x%03h from the new",
+                     sof_cycle, addr));
+    if (m0().act[w] != expected)
+      fail($sformatf("write of 0x%03h applied %s the commit in cycle %0d: the commit took 0x%08h, expected 0x%08h",
+                     addr, delta < 0 ? "one cycle before" : "in the cycle of", sof_cycle, m0().act[w], expected));
+  endtask
+
+  task automatic commit_cycle_tests();
+    int offset;
+    int entry = GAMMA_ENTRIES / 2;
+    bit [31:0] gamma_old;
+    longint anchor;
+    ahb_txn q [$];
+    longint sum;
+    find_apply_offset(offset);
+
+    // every green code in the segment of one gamma entry, so that the entry
+    // sets the loads
+    gamma_old = m0().pend[W_GAMMA + 64 + entry];
+    scene_blocks(16, 2, gamma_old[9:0] + 1, gamma_old[9:0] + 1024 / GAMMA_ENTRIES - 2, 0);
+    jitter = 0;
+    peak_pct = 0;
+    send_frame(128, 4, 0);
+    m0().preview();
+    sum = m0().last_sum;
+
+    // a global limit and a gamma entry written in the commit cycle wait, and
+    // one cycle earlier they are in the commit
+    commit_collision(A_GLOBAL_LIMIT, 32'(fraction(sum, 50)), 32'(fraction(sum, 25)), offset, 0);
+    commit_collision(A_GLOBAL_LIMIT, 32'(fraction(sum, 50)), 32'(fraction(sum, 25)), offset, -1);
+    wr(A_GLOBAL_LIMIT, 32'(fraction(sum, 40)));
+    commit_collision(A_GAMMA + 12'(256 + 4 * entry), gamma_old, gamma_word(gamma_old[9:0], 4095, 0), offset, 0);
+    commit_collision(A_GAMMA + 12'(256 + 4 * entry), gamma_old, gamma_word(gamma_old[9:0], 4095, 0), offset, -1);
+
+    // UPDATE written in the commit cycle: the commit happens and UPDATE is set again
+    commit(1);
+    wait_until_cycle(eof_cycle + 40);
+    q.push_back(txn(1, A_CTRL, 32'h3));
+    aimed_frame(q, 128, 4, offset, anchor);
+    rd_check(A_CTRL);
+    if (cands.size() != 1 || !m0().update)
+      fail($sformatf("UPDATE written in the cycle of the commit in cycle %0d is not set again", anchor + offset));
+    send_frame(128, 4, 0);
+    rd_check(A_CTRL);
   endtask
 
   task automatic frame_with_status(int width, int lines, int blank);
