@@ -1346,6 +1346,60 @@ module lpl_tb #(
     foreach (word3_zones[i])
       if (m0().slot[word3_zones[i]][11:0] != m0().fallback) kept = 1;
     if (!kept) fail("bench: the gains of gain word 3 equal the fallback");
+    status_race_tests();
+  endtask
+
+  // STATUS access started at the aligned edge, with an overrun start of frame
+  // offset cycles after the anchor
+  task automatic probe_status(bit write, int offset, output bit overrun, output longint sof_cycle);
+    ahb_txn q [$];
+    bit [31:0] status;
+    longint anchor;
+    wr(A_STATUS, 32'h7);
+    wait_until_cycle(eof_cycle + 40);
+    q.push_back(txn(write, A_STATUS, 32'h1));
+    aimed_frame(q, 128, 4, offset, anchor);
+    sof_cycle = anchor + offset;
+    if (write) rd(A_STATUS, status);
+    else status = q[0].rdata;
+    overrun = status[0];
+  endtask
+
+  // A read and a write started at the same edge take the same core cycle. The
+  // last start of frame whose overrun such a read still sees raises the event
+  // one cycle before that one, so the next start of frame raises it in the
+  // cycle in which a clear lands.
+  task automatic status_race_tests();
+    int lo = 2;
+    int hi = 48;
+    int last_seen;
+    bit overrun;
+    longint sof_cycle;
+    bit expected [3] = '{0, 1, 1};
+    string names [3] = '{"after", "in", "before"};
+    probe_status(0, lo, overrun, sof_cycle);
+    if (!overrun) fail($sformatf("bench: a STATUS read missed an overrun %0d cycles after the aligned edge", lo));
+    probe_status(0, hi, overrun, sof_cycle);
+    if (overrun) fail($sformatf("bench: a STATUS read saw an overrun %0d cycles after the aligned edge", hi));
+    while (hi - lo > 1) begin
+      int mid = (lo + hi) / 2;
+      probe_status(0, mid, overrun, sof_cycle);
+      if (overrun) lo = mid;
+      else hi = mid;
+    end
+    last_seen = lo;
+    $display("status race: a STATUS read at the aligned edge sees the overrun of a start of frame up to %0d cycles later",
+             last_seen);
+
+    // the clear lands in the cycle after the event, in its cycle, and before it
+    for (int i = 0; i < 3; i++) begin
+      probe_status(1, last_seen + i, overrun, sof_cycle);
+      if (cands.size() != 1) fail("bench: the STATUS read left the outcome open");
+      if (overrun != expected[i])
+        fail($sformatf("STATUS clear applied %s the cycle of the overrun event of the start of frame in cycle %0d: OVERRUN %0d, expected %0d",
+                       names[i], sof_cycle, overrun, expected[i]));
+    end
+    wr(A_STATUS, 32'h7);
   endtask
 
   // a global limit far below the sum makes the scale follow every load
