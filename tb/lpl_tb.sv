@@ -1,8 +1,12 @@
 `timescale 1ns / 1ps
 
-module lpl_tb;
+module lpl_tb #(
+  parameter int GAMMA_ENTRIES = 32
+);
 
   import lpl_model_pkg::*;
+
+  typedef lpl_model #(GAMMA_ENTRIES) model_t;
 
   localparam realtime HCLK_NS = 5.0;
   localparam int FULL_BLANK = T_END + 64;
@@ -95,14 +99,31 @@ module lpl_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  always #(HCLK_NS / 2.0) hclk = ~hclk;
+  // A request stretches one low phase of hclk so that its next rising edge
+  // comes HCLK_ALIGN_NS after a core_clk rising edge. That sets the phase of
+  // the two clocks, so that a transfer reaches the core in a known cycle.
+  localparam realtime HCLK_ALIGN_NS = 0.1;
+
+  bit hclk_align = 0;
+  int hclk_aligned = 0;
+
+  initial forever begin
+    #(HCLK_NS / 2.0);
+    if (!hclk && hclk_align) begin
+      @(posedge core_clk);
+      #(HCLK_ALIGN_NS);
+      hclk_align = 0;
+      hclk_aligned++;
+    end
+    hclk = ~hclk;
+  end
 
   longint cyc = 0;
   always @(posedge core_clk) cyc <= cyc + 1;
 
   // candidate models; more than one only while an order-free outcome is open
 
-  lpl_model cands [$];
+  model_t cands [$];
 
   function automatic void fail(string msg);
     $display("BENCH FAIL: %s (test %s, seed %0d, cycle %0d, time %0t)", msg, test, seed, cyc, $realtime);
@@ -110,7 +131,7 @@ module lpl_tb;
   endfunction
 
   function automatic void dedupe();
-    lpl_model keep [$];
+    model_t keep [$];
     foreach (cands[i]) begin
       bit dup = 0;
       foreach (keep[j])
@@ -120,7 +141,7 @@ module lpl_tb;
     cands = keep;
   endfunction
 
-  function automatic lpl_model m0();
+  function automatic model_t m0();
     return cands[0];
   endfunction
 
@@ -192,6 +213,7 @@ module lpl_tb;
     bit [31:0] rdata;
     realtime   t_addr;
     int        id;
+    int        other_waits;
 
     function new(bit write, bit [11:0] addr, bit [31:0] wdata = 0, bit [2:0] size = 3'd2,
                  bit [1:0] trans = 2'b10, bit sel = 1'b1);
@@ -211,6 +233,15 @@ module lpl_tb;
   function automatic ahb_txn txn(bit write, bit [11:0] addr, bit [31:0] wdata = 0,
                                  bit [2:0] size = 3'd2, bit [1:0] trans = 2'b10, bit sel = 1'b1);
     ahb_txn t = new(write, addr, wdata, size, trans, sel);
+    return t;
+  endfunction
+
+  // a transfer to another slave, whose data phase has the given wait states
+  function automatic ahb_txn other_txn(int waits);
+    bit [11:0] targets [4] = '{A_CTRL, A_STEP, A_GLOBAL_LIMIT, A_CURVE + 12};
+    ahb_txn t = new(1'($urandom), targets[$urandom_range(3)], $urandom, 3'($urandom),
+                    $urandom_range(1) ? 2'b10 : 2'b11, 1'b0);
+    t.other_waits = waits;
     return t;
   endfunction
 
@@ -238,7 +269,7 @@ module lpl_tb;
     end
   endtask
 
-  function automatic void remove_applied(lpl_model m, int id);
+  function automatic void remove_applied(model_t m, int id);
     foreach (m.applied[j])
       if (m.applied[j] == id) begin
         m.applied.delete(j);
@@ -246,7 +277,7 @@ module lpl_tb;
       end
   endfunction
 
-  function automatic bit was_applied(lpl_model m, int id);
+  function automatic bit was_applied(model_t m, int id);
     foreach (m.applied[j])
       if (m.applied[j] == id) return 1;
     return 0;
@@ -254,9 +285,9 @@ module lpl_tb;
 
   // the write may or may not have reached the core
   function automatic void fork_either(ahb_txn t);
-    lpl_model more [$];
+    model_t more [$];
     foreach (cands[i]) begin
-      lpl_model c;
+      model_t c;
       remove_applied(cands[i], t.id);
       c = cands[i].clone();
       c.write(t.addr, t.wdata);
@@ -271,11 +302,11 @@ module lpl_tb;
   int sof_races = 0;
 
   function automatic void fork_before_sof(ahb_txn t);
-    lpl_model more [$];
+    model_t more [$];
     sof_races++;
     foreach (cands[i])
       if (!was_applied(cands[i], t.id)) begin
-        lpl_model c = cands[i].clone();
+        model_t c = cands[i].clone();
         c.write(t.addr, t.wdata);
         c.applied.push_back(t.id);
         more.push_back(c);
@@ -298,7 +329,7 @@ module lpl_tb;
   endfunction
 
   function automatic void check_read(ahb_txn t);
-    lpl_model keep [$];
+    model_t keep [$];
     string    msg = "";
     foreach (cands[i]) begin
       bit [31:0] either;
@@ -363,6 +394,7 @@ module lpl_tb;
     bit     error_first;
     int     next;
     int     waits;
+    int     other_left;
 
     have_ap = 0;
     have_dp = 0;
@@ -370,6 +402,7 @@ module lpl_tb;
     error_first = 0;
     next = 0;
     waits = 0;
+    other_left = 0;
     if (!aligned) begin
       @(posedge hclk);
       while (!hresetn) @(posedge hclk);
@@ -380,7 +413,7 @@ module lpl_tb;
       next = 1;
     end
     drive_address(have_ap, ap);
-    while (have_ap || have_dp || dp_idle) begin
+    while (have_ap || have_dp || dp_idle || other_left > 0) begin
       @(posedge hclk);
       if (!hresetn) begin
         if (have_dp) ahb_abandon(dp);
@@ -411,6 +444,8 @@ module lpl_tb;
           end else begin
             dp_idle = 1;
           end
+        end else if (have_ap && ap.trans[1]) begin
+          other_left = ap.other_waits;
         end
         have_ap = 0;
         if (next < q.size()) begin
@@ -420,8 +455,16 @@ module lpl_tb;
         end
         drive_address(have_ap, ap);
         hwdata = have_dp ? dp.wdata : $urandom;
+        if (other_left > 0) hready_hold = 1'b1;
       end else if (hready_hold) begin
         if (have_dp || dp_idle) fail("bench: HREADY held low during a data phase");
+        if (other_left > 0) begin
+          other_left--;
+          if (other_left == 0) begin
+            #0.1;
+            hready_hold = 1'b0;
+          end
+        end
       end else begin
         waits++;
         if (dp_idle) fail("IDLE or BUSY transfer got a wait state");
@@ -584,6 +627,7 @@ module lpl_tb;
   bit video_early;
   int video_posted = 0;
   int video_finished = 0;
+  longint sof_at = -1;
 
   initial forever begin
     wait (video_posted > video_finished);
@@ -606,6 +650,12 @@ module lpl_tb;
     @(negedge core_clk);
     target = blank == 0 || eof_cycle < 0 ? cyc + 2 : eof_cycle + blank;
     if (blank == 0 && eof_cycle >= 0 && target < eof_cycle + 32) target = eof_cycle + 32;
+    if (sof_at >= 0) begin
+      if (sof_at < cyc + 1 || (eof_cycle >= 0 && sof_at < eof_cycle + 32))
+        fail($sformatf("bench: aimed start of frame in cycle %0d cannot be met", sof_at));
+      target = sof_at;
+      sof_at = -1;
+    end
     if (target < cyc + 1) begin
       if (!late_ok && core_rst_n && !m0().in_reset)
         fail($sformatf("bench: start of frame due in cycle %0d, now %0d", target, cyc));
@@ -656,6 +706,22 @@ module lpl_tb;
     frames_sent++;
   endtask
 
+  // hclk is aligned and the transfers start at the aligned edge, and the next
+  // start of frame is in the input port register offset cycles after the
+  // core cycle of that edge (the anchor)
+  task automatic aimed_frame(ahb_txn q [$], int width, int lines, int offset, output longint anchor);
+    int aligned_before = hclk_aligned;
+    if (video_posted != video_finished || bus_posted != bus_finished) fail("bench: aimed frame on a busy bus or source");
+    hclk_align = 1;
+    wait (hclk_aligned != aligned_before);
+    anchor = cyc;
+    sof_at = anchor + offset;
+    fork
+      ahb_run(q, 1);
+      send_frame(width, lines, 0);
+    join
+  endtask
+
   task automatic wait_cycles(int n);
     repeat (n) @(posedge core_clk);
   endtask
@@ -675,7 +741,7 @@ module lpl_tb;
 
   always @(negedge core_clk) begin
     if (monitor_on) begin
-      lpl_model keep [$];
+      model_t keep [$];
       string    msg;
       string    m;
       bit       all_ok;
@@ -714,6 +780,26 @@ module lpl_tb;
 
   always @(posedge core_clk)
     if (!core_rst_n) sof_seen = sof_cycles.size();
+
+  // bus monitor
+  // Outside its own data phases the slave must give HREADYOUT high and OKAY
+  // in every cycle, whatever hsel, htrans and hready are.
+  bit slave_phase = 0;
+  int unselected_cycles = 0;
+  int other_wait_cycles = 0;
+
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1) begin
+      slave_phase = 0;
+    end else begin
+      if (!slave_phase && (hreadyout !== 1'b1 || hresp !== 1'b0))
+        fail($sformatf("HREADYOUT %b and HRESP %b outside a data phase of the slave (hsel %b, htrans %b, hready %b)",
+                       hreadyout, hresp, hsel, htrans, hready));
+      if (!slave_phase && hsel !== 1'b1) unselected_cycles++;
+      if (!slave_phase && hready !== 1'b1) other_wait_cycles++;
+      if (hready === 1'b1) slave_phase = hsel === 1'b1 && htrans[1] === 1'b1;
+    end
+  end
 
   // watchdog
 
@@ -894,21 +980,22 @@ module lpl_tb;
 
   task automatic test_ahb();
     ahb_txn q [$];
-    bit [11:0] unmapped [$] = '{12'h060, 12'h07C, 12'h184, 12'h200, 12'h3FC, 12'h480, 12'h4FC,
-                                12'h580, 12'h67C, 12'h700, 12'hFFC};
+    bit [11:0] unmapped [$] = '{12'h060, 12'h07C, 12'h184, 12'h200, 12'h3FC, A_GAMMA + 12'(4 * GAMMA_ENTRIES),
+                                12'h4FC, A_GAMMA + 12'(256 + 4 * GAMMA_ENTRIES),
+                                A_GAMMA + 12'(512 + 4 * GAMMA_ENTRIES), 12'h700, 12'hFFC};
     wait_ready();
 
     // reset values
     for (int w = 0; w < 1024; w++)
-      if (reg_mapped(w) || w % 5 == 0) burst_addr.push_back(12'(4 * w));
+      if (model_t::reg_mapped(w) || w % 5 == 0) burst_addr.push_back(12'(4 * w));
     burst_read();
 
     // every register word with random data
     for (int w = 0; w < 1024; w++)
-      if (reg_mapped(w)) queue_write(12'(4 * w), $urandom);
+      if (model_t::reg_mapped(w)) queue_write(12'(4 * w), $urandom);
     burst_write();
     for (int w = 0; w < 1024; w++)
-      if (reg_mapped(w)) burst_addr.push_back(12'(4 * w));
+      if (model_t::reg_mapped(w)) burst_addr.push_back(12'(4 * w));
     burst_read();
 
     // ERROR for other sizes and unaligned addresses, without effect
@@ -1003,6 +1090,34 @@ module lpl_tb;
     rd_check(A_STATUS);
     wr(A_STATUS, 32'h7);
     rd_check(A_STATUS);
+
+    // transfers to other slaves, some with wait states of their own, before,
+    // between and right after transfers to this slave; the bus monitor checks
+    // HREADYOUT in every cycle, and none of them may take effect
+    q.push_back(other_txn(0));
+    q.push_back(other_txn(3));
+    q.push_back(txn(1, A_STEP, 32'h5A5));
+    q.push_back(other_txn(2));
+    q.push_back(txn(0, A_STEP));
+    q.push_back(other_txn(1));
+    q.push_back(other_txn(0));
+    q.push_back(txn(1, A_CURVE + 12, 32'h0003_0777));
+    q.push_back(other_txn(4));
+    q.push_back(txn(1, A_GLOBAL_LIMIT, 32'h0BAD_F00D));
+    q.push_back(other_txn(0));
+    q.push_back(txn(0, A_GLOBAL_LIMIT, 0, 3'd2, 2'b11));
+    q.push_back(other_txn(2));
+    ahb_run(q);
+    q.delete();
+    for (int i = 0; i < 12; i++) q.push_back(other_txn(i % 3));
+    ahb_run(q);
+    q.delete();
+    rd_check(A_CTRL);
+    rd_check(A_STEP);
+    rd_check(A_GLOBAL_LIMIT);
+    rd_check(A_CURVE + 12);
+    $display("bus monitor: %0d cycles with hsel low and %0d in wait states of another slave, outside the slave's data phases",
+             unselected_cycles, other_wait_cycles);
     if (bus_errors != 21) fail($sformatf("%0d ERROR responses, expected 21", bus_errors));
   endtask
 
@@ -1067,6 +1182,112 @@ module lpl_tb;
     send_frame(128, 8, blank_after_pass(1, 4) + 40);
     commit(1);
     send_frame(128, 8, blank_after_pass(1, 4) + 40);
+    commit_cycle_tests();
+  endtask
+
+  // writes that the core applies in the cycle of a commit
+
+  // a write of UPDATE started at the aligned edge either reaches the start of
+  // frame offset cycles after the anchor or waits for the next one
+  task automatic probe_update(int offset, output bit committed);
+    ahb_txn q [$];
+    bit [31:0] ctrl;
+    longint anchor;
+    wait_until_cycle(eof_cycle + 40);
+    q.push_back(txn(1, A_CTRL, 32'h3));
+    aimed_frame(q, 128, 4, offset, anchor);
+    rd(A_CTRL, ctrl);
+    committed = !ctrl[1];
+    if (!committed) send_frame(128, 4, 0);
+  endtask
+
+  // The commit takes UPDATE from its register, so a write of UPDATE in the
+  // cycle of a commit is the last one that the commit misses. The offset of
+  // that start of frame is the cycle in which the core applies a write started
+  // at the aligned edge, since every register write takes the same path.
+  task automatic find_apply_offset(output int offset);
+    int lo = 2;
+    int hi = 48;
+    bit committed;
+    probe_update(lo, committed);
+    if (committed) fail($sformatf("bench: a write of UPDATE reached a start of frame %0d cycles after the aligned edge", lo));
+    probe_update(hi, committed);
+    if (!committed) fail($sformatf("bench: a write of UPDATE missed a start of frame %0d cycles after the aligned edge", hi));
+    while (hi - lo > 1) begin
+      int mid = (lo + hi) / 2;
+      probe_update(mid, committed);
+      if (committed) hi = mid;
+      else lo = mid;
+    end
+    offset = lo;
+    $display("commit cycle: a write at the aligned edge is applied in the cycle of a start of frame %0d cycles later", offset);
+  endtask
+
+  // the register holds old_data, UPDATE is set, and new_data is written so that
+  // the core applies it delta cycles after the start of frame's commit; the next
+  // frame shows the fallback gain of the blank, which depends on the committed value
+  task automatic commit_collision(bit [11:0] addr, bit [31:0] old_data, bit [31:0] new_data, int offset, int delta);
+    ahb_txn q [$];
+    longint anchor;
+    longint sof_cycle;
+    int w = addr >> 2;
+    bit [31:0] expected = delta < 0 ? new_data : old_data;
+    wr(addr, old_data);
+    commit(1);
+    send_frame(128, 4, 0);
+    commit(1);
+    wait_until_cycle(eof_cycle + 40);
+    q.push_back(txn(1, addr, new_data));
+    aimed_frame(q, 128, 4, offset - delta, anchor);
+    sof_cycle = anchor + offset - delta;
+    send_frame(128, 4, T_SCALE + 40);
+    wait_cycles(LATENCY + 2);
+    rd_check(addr);
+    if (cands.size() != 1)
+      fail($sformatf("bench: the frames after the commit in cycle %0d do not tell the old value of 0x%03h from the new",
+                     sof_cycle, addr));
+    if (m0().act[w] != expected)
+      fail($sformatf("write of 0x%03h applied %s the commit in cycle %0d: the commit took 0x%08h, expected 0x%08h",
+                     addr, delta < 0 ? "one cycle before" : "in the cycle of", sof_cycle, m0().act[w], expected));
+  endtask
+
+  task automatic commit_cycle_tests();
+    int offset;
+    int entry = GAMMA_ENTRIES / 2;
+    bit [31:0] gamma_old;
+    longint anchor;
+    ahb_txn q [$];
+    longint sum;
+    find_apply_offset(offset);
+
+    // every green code in the segment of one gamma entry, so that the entry
+    // sets the loads
+    gamma_old = m0().pend[W_GAMMA + 64 + entry];
+    scene_blocks(16, 2, gamma_old[9:0] + 1, gamma_old[9:0] + 1024 / GAMMA_ENTRIES - 2, 0);
+    jitter = 0;
+    peak_pct = 0;
+    send_frame(128, 4, 0);
+    m0().preview();
+    sum = m0().last_sum;
+
+    // a global limit and a gamma entry written in the commit cycle wait, and
+    // one cycle earlier they are in the commit
+    commit_collision(A_GLOBAL_LIMIT, 32'(fraction(sum, 50)), 32'(fraction(sum, 25)), offset, 0);
+    commit_collision(A_GLOBAL_LIMIT, 32'(fraction(sum, 50)), 32'(fraction(sum, 25)), offset, -1);
+    wr(A_GLOBAL_LIMIT, 32'(fraction(sum, 40)));
+    commit_collision(A_GAMMA + 12'(256 + 4 * entry), gamma_old, gamma_word(gamma_old[9:0], 4095, 0), offset, 0);
+    commit_collision(A_GAMMA + 12'(256 + 4 * entry), gamma_old, gamma_word(gamma_old[9:0], 4095, 0), offset, -1);
+
+    // UPDATE written in the commit cycle: the commit happens and UPDATE is set again
+    commit(1);
+    wait_until_cycle(eof_cycle + 40);
+    q.push_back(txn(1, A_CTRL, 32'h3));
+    aimed_frame(q, 128, 4, offset, anchor);
+    rd_check(A_CTRL);
+    if (cands.size() != 1 || !m0().update)
+      fail($sformatf("UPDATE written in the cycle of the commit in cycle %0d is not set again", anchor + offset));
+    send_frame(128, 4, 0);
+    rd_check(A_CTRL);
   endtask
 
   task automatic frame_with_status(int width, int lines, int blank);
@@ -1125,6 +1346,60 @@ module lpl_tb;
     foreach (word3_zones[i])
       if (m0().slot[word3_zones[i]][11:0] != m0().fallback) kept = 1;
     if (!kept) fail("bench: the gains of gain word 3 equal the fallback");
+    status_race_tests();
+  endtask
+
+  // STATUS access started at the aligned edge, with an overrun start of frame
+  // offset cycles after the anchor
+  task automatic probe_status(bit write, int offset, output bit overrun, output longint sof_cycle);
+    ahb_txn q [$];
+    bit [31:0] status;
+    longint anchor;
+    wr(A_STATUS, 32'h7);
+    wait_until_cycle(eof_cycle + 40);
+    q.push_back(txn(write, A_STATUS, 32'h1));
+    aimed_frame(q, 128, 4, offset, anchor);
+    sof_cycle = anchor + offset;
+    if (write) rd(A_STATUS, status);
+    else status = q[0].rdata;
+    overrun = status[0];
+  endtask
+
+  // A read and a write started at the same edge take the same core cycle. The
+  // last start of frame whose overrun such a read still sees raises the event
+  // one cycle before that one, so the next start of frame raises it in the
+  // cycle in which a clear lands.
+  task automatic status_race_tests();
+    int lo = 2;
+    int hi = 48;
+    int last_seen;
+    bit overrun;
+    longint sof_cycle;
+    bit expected [3] = '{0, 1, 1};
+    string names [3] = '{"after", "in", "before"};
+    probe_status(0, lo, overrun, sof_cycle);
+    if (!overrun) fail($sformatf("bench: a STATUS read missed an overrun %0d cycles after the aligned edge", lo));
+    probe_status(0, hi, overrun, sof_cycle);
+    if (overrun) fail($sformatf("bench: a STATUS read saw an overrun %0d cycles after the aligned edge", hi));
+    while (hi - lo > 1) begin
+      int mid = (lo + hi) / 2;
+      probe_status(0, mid, overrun, sof_cycle);
+      if (overrun) lo = mid;
+      else hi = mid;
+    end
+    last_seen = lo;
+    $display("status race: a STATUS read at the aligned edge sees the overrun of a start of frame up to %0d cycles later",
+             last_seen);
+
+    // the clear lands in the cycle after the event, in its cycle, and before it
+    for (int i = 0; i < 3; i++) begin
+      probe_status(1, last_seen + i, overrun, sof_cycle);
+      if (cands.size() != 1) fail("bench: the STATUS read left the outcome open");
+      if (overrun != expected[i])
+        fail($sformatf("STATUS clear applied %s the cycle of the overrun event of the start of frame in cycle %0d: OVERRUN %0d, expected %0d",
+                       names[i], sof_cycle, overrun, expected[i]));
+    end
+    wr(A_STATUS, 32'h7);
   endtask
 
   // a global limit far below the sum makes the scale follow every load
@@ -1414,8 +1689,8 @@ module lpl_tb;
   endfunction
 
   // zone requests of the planned frame under the pending settings
-  function automatic lpl_model dry_run(int lines);
-    lpl_model m = m0().clone();
+  function automatic model_t dry_run(int lines);
+    model_t m = m0().clone();
     m.commit();
     m.accepting = 1;
     m.blank_open = 0;
@@ -1444,7 +1719,7 @@ module lpl_tb;
   endfunction
 
   task automatic program_crossings(bit odd);
-    lpl_model m;
+    model_t m;
     longint spent [8];
     for (int i = 0; i < 8; i++) begin
       bit [31:0] map = 0;
@@ -1832,9 +2107,11 @@ module lpl_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    if (GAMMA_ENTRIES < 8 || GAMMA_ENTRIES > 40)
+      fail($sformatf("GAMMA_ENTRIES %0d is outside the accepted 8 to 40", GAMMA_ENTRIES));
     void'($urandom(seed));
     begin
-      lpl_model first;
+      model_t first;
       first = new();
       cands.push_back(first);
     end
