@@ -4,7 +4,7 @@ BUILD_DIR ?= build/lpl
 BACKEND_FUNC_SDC ?= constraints/lpl_func.sdc
 BACKEND_SHIFT_SDC ?= constraints/lpl_shift.sdc
 BACKEND_THREADS := 8
-BACKEND_CPUS := 0-7
+CLOCK_SLEW_THREADS := 4
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -32,17 +32,17 @@ BACKEND_COMMON := tools/backend.mk flow/settings.tcl flow/backend_settings.tcl \
   $(BACKEND_FUNC_SDC) $(BACKEND_SHIFT_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 CTS_HASH := $(call content_hash,$(BACKEND_COMMON) flow/cts.tcl flow/clock_report.tcl,$(BACKEND_SETTINGS) $(BACKEND_UPSTREAM))
 ROUTE_HASH := $(call content_hash,$(BACKEND_COMMON) flow/route.tcl flow/clock_report.tcl,$(BACKEND_SETTINGS) CTS=$(CTS_HASH))
-FINAL_HASH := $(call content_hash,$(BACKEND_COMMON) scripts/clock_slew.tcl,ROUTE=$(ROUTE_HASH) $(shell $(OPENROAD) -version))
+FINAL_HASH := $(call content_hash,$(BACKEND_COMMON) scripts/clock_slew.tcl scripts/check_clock_slew.py,THREADS=$(CLOCK_SLEW_THREADS) ROUTE=$(ROUTE_HASH) $(shell $(OPENROAD) -version))
 GDS_HASH := $(call content_hash,tools/backend.mk flow/stream.py,ROUTE=$(ROUTE_HASH))
 FINAL_PICTURE_HASH := $(call content_hash,tools/backend.mk flow/settings.tcl flow/backend_settings.tcl flow/picture.tcl,ROUTE=$(ROUTE_HASH) $(shell $(OPENROAD) -version))
 
 backend_environment = LAYOUT_BUILD_DIR=$(BUILD_DIR) LAYOUT_SDC=$(BACKEND_FUNC_SDC) LAYOUT_SHIFT_SDC=$(BACKEND_SHIFT_SDC)
-backend_pinned = taskset -c $(BACKEND_CPUS) /usr/bin/time -f '%e s, %M kB peak'
+backend_timed = /usr/bin/time -f '%e s, %M kB peak'
 
 # run_backend: log name, command
 define run_backend
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	@$(backend_environment) $(backend_pinned) -o $(BUILD_DIR)/reports/$(1)_time.txt $(2) \
+	@$(backend_environment) $(backend_timed) -o $(BUILD_DIR)/reports/$(1)_time.txt $(2) \
 	  > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 	@echo "$(1): $$(cat $(BUILD_DIR)/reports/$(1)_time.txt)"
 endef
@@ -62,19 +62,10 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/route.$(ROUTE_HASH) | $(BUILD_DIR)
 
 # clock slew at every corner of both modes, one session each
 $(BUILD_DIR)/reports/clock_slew.rpt: $(BUILD_DIR)/stamps/final.$(FINAL_HASH) | $(BUILD_DIR)/6_final.odb
-	rm -f $@ $@.part
-	@for mode in func shift; do \
-	  case $$mode in func) sdc=$(BACKEND_FUNC_SDC);; shift) sdc=$(BACKEND_SHIFT_SDC);; esac; \
-	  for corner in ss tt ff; do \
-	    MODE=$$mode CORNER=$$corner SDC=$$sdc $(backend_environment) taskset -c $(BACKEND_CPUS) \
-	      $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -no_splash -exit scripts/clock_slew.tcl \
-	      > $(BUILD_DIR)/logs/6_clock_slew_$${mode}_$$corner.log 2>&1; \
-	    status=$$?; grep '^clock_slew:' $(BUILD_DIR)/logs/6_clock_slew_$${mode}_$$corner.log >> $@.part; \
-	    [ $$status -eq 0 ] || { tail -20 $(BUILD_DIR)/logs/6_clock_slew_$${mode}_$$corner.log; exit 1; }; \
-	  done; \
-	done
-	mv $@.part $@
-	@cat $@
+	$(backend_environment) python3 scripts/check_clock_slew.py \
+	  --command "$(OPENROAD) -threads $(CLOCK_SLEW_THREADS) -no_init -no_splash -exit" \
+	  --mode func=$(BACKEND_FUNC_SDC) --mode shift=$(BACKEND_SHIFT_SDC) --corners ss tt ff \
+	  --logs $(BUILD_DIR)/logs --report $@
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/stamps/gds.$(GDS_HASH) | $(BUILD_DIR)/6_final.odb
 	$(call run_backend,6_stream,$(PYTHON_EXE) flow/stream.py)

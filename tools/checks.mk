@@ -2,7 +2,6 @@ BUILD_DIR ?= build/lpl
 DESIGN ?= lpl
 FLOW_HOME ?= /opt/orfs/flow
 POPPY ?= poppy
-CHECK_CPUS ?= 8-11
 CHECK_THREADS := 4
 CHECK_TIMEOUT ?= 300
 
@@ -11,7 +10,7 @@ CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asa
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 MACRO_MODELS := models/fakeram7_256x32.v models/fakeram_256x64.v
 
-poppy_run = timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) $(POPPY) sim --threads $(CHECK_THREADS) \
+poppy_run = timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) \
   --build-threads $(CHECK_THREADS)
 
 # threshold shells
@@ -51,24 +50,15 @@ SCAN_SIM_LOG := $(BUILD_DIR)/logs/scan_sim.log
 scan-sim: $(SCAN_SIM_NETLIST) $(SCAN_SIM_CHAINS) tb/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
 	rm -rf $(SCAN_SIM_DIR) $(SCAN_SIM_REPORT)
 	mkdir -p $(SCAN_SIM_DIR) $(BUILD_DIR)/reports $(BUILD_DIR)/logs
-	@test $(SCAN_SIM_CHAINS) -ot $(SCAN_SIM_NETLIST) \
-	  || { echo "scan-sim: $(SCAN_SIM_CHAINS) is not older than $(SCAN_SIM_NETLIST)"; exit 1; }
-	@flops=$$(grep -cE '^ *SDFH[a-z0-9]+_ASAP7_75t_[A-Z]+ ' $(SCAN_SIM_NETLIST)); \
-	chained=$$(awk '$$1 == "chain" { sum += $$4 } END { print sum + 0 }' $(SCAN_SIM_CHAINS)); \
-	echo "netlist $(SCAN_SIM_NETLIST): $$flops scan flops, chain report: $$chained" > $(SCAN_SIM_REPORT); \
-	[ "$$flops" -gt 0 ] && [ "$$flops" -eq "$$chained" ] \
-	  || { cat $(SCAN_SIM_REPORT); echo "scan-sim: the chain report does not cover the netlist's scan flops"; exit 1; }
+	python3 scripts/check_scan_sim.py chains --netlist $(SCAN_SIM_NETLIST) --chains $(SCAN_SIM_CHAINS) \
+	  --report $(SCAN_SIM_REPORT)
 	@awk '$(VT_SHELLS)' $(CELL_MODELS) > $(SCAN_SIM_DIR)/vt_shells.v
 	@start=$$(date +%s); status=0; \
 	$(poppy_run) --top scan_shift_tb -nospecify \
 	  $(CELL_MODELS) $(SCAN_SIM_DIR)/vt_shells.v $(MACRO_MODELS) $(SCAN_SIM_NETLIST) tb/scan_shift_tb.sv \
 	  +chains=$(SCAN_SIM_CHAINS) +seed=$(SCAN_SIM_SEED) > $(SCAN_SIM_LOG) 2>&1 || status=$$?; \
-	grep -E '^(chain|scan shift:) ' $(SCAN_SIM_LOG) >> $(SCAN_SIM_REPORT); \
-	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(SCAN_SIM_REPORT); \
-	cat $(SCAN_SIM_REPORT); \
-	[ $$status -eq 0 ] || { tail -20 $(SCAN_SIM_LOG); exit 1; }; \
-	grep -qx 'scan shift: 16 passed, 0 failed' $(SCAN_SIM_REPORT) \
-	  || { echo "scan-sim: no passing result line in $(SCAN_SIM_LOG)"; exit 1; }
+	python3 scripts/check_scan_sim.py result --log $(SCAN_SIM_LOG) --chains $(SCAN_SIM_CHAINS) \
+	  --status $$status --seconds $$(( $$(date +%s) - start )) --report $(SCAN_SIM_REPORT)
 
 # unknown control outputs
 # One run starts from an unknown state in four states and each seed from a random two-state
@@ -82,7 +72,7 @@ xprop-sim: $(XPROP_RTL_FILES) tb/xprop_tb.sv models/ICGx1_ASAP7_75t_R.v $(MACRO_
 	rm -f $(XPROP_REPORT)
 	mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
 	@test -n "$(XPROP_RTL_FILES)" || { echo "xprop-sim: no RTL files"; exit 1; }
-	@failed=0; \
+	@runs=""; \
 	for run in four_state $(addprefix random_,$(XPROP_SEEDS)); do \
 	  case $$run in \
 	    four_state) options="+start=unknown";; \
@@ -92,17 +82,6 @@ xprop-sim: $(XPROP_RTL_FILES) tb/xprop_tb.sv models/ICGx1_ASAP7_75t_R.v $(MACRO_
 	  start=$$(date +%s); status=0; \
 	  $(poppy_run) --top xprop_tb --timescale 1ns/1ps $$options \
 	    $(XPROP_RTL_FILES) models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) tb/xprop_tb.sv > $$log 2>&1 || status=$$?; \
-	  echo "run $$run ($$options)" >> $(XPROP_REPORT); \
-	  grep -E '^(vo_|hready|hresp|scan_out|xprop:)' $$log | sed 's/^/  /' >> $(XPROP_REPORT); \
-	  echo "  exit $$status after $$(( $$(date +%s) - start )) s" >> $(XPROP_REPORT); \
-	  if [ $$status -ne 0 ] || ! grep -qx 'xprop: 7 passed, 0 failed' $$log; then \
-	    failed=$$((failed + 1)); tail -20 $$log; \
-	  fi; \
+	  runs="$$runs --run $$run $$log $$status $$(( $$(date +%s) - start ))"; \
 	done; \
-	signatures=$$(grep -o 'signature [0-9a-f]*' $(XPROP_REPORT) | sort | uniq -c); \
-	echo "signatures:" >> $(XPROP_REPORT); \
-	echo "$$signatures" | sed 's/^ */  /' >> $(XPROP_REPORT); \
-	cat $(XPROP_REPORT); \
-	[ $$failed -eq 0 ] || { echo "xprop-sim: $$failed runs failed"; exit 1; }; \
-	[ $$(echo "$$signatures" | wc -l) -eq 1 ] \
-	  || { echo "xprop-sim: the runs disagree on the control outputs"; exit 1; }
+	python3 scripts/check_xprop_sim.py --outputs 7 $$runs --report $(XPROP_REPORT)

@@ -1,6 +1,8 @@
 EQUIV_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 EQUIV_MACROS := $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x64.lib
 EQUIV_VERDICT := $(BUILD_DIR)/equiv/verdict.txt
+# The verdict does not depend on the thread count, which stays out of the hash.
+EQUIV_THREADS ?= 8
 
 EQUIV_INPUTS := tools/equiv.mk $(RTL_FILES)
 EQUIV_SETTINGS := SYNTH=$(SYNTH_HASH) $(shell eqcheck --version)
@@ -33,7 +35,7 @@ $(EQUIV_VERDICT): $(BUILD_DIR)/stamps/equiv.$(EQUIV_HASH) | $(SYNTH_NETLIST)
 	  echo "constants: {scan_en: 0}"; \
 	  echo "clock_gates: as_enables"; \
 	  echo "hints: ['in/hints']"; \
-	  echo "threads: 8"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
