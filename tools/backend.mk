@@ -4,7 +4,9 @@ BUILD_DIR ?= build/lpl
 BACKEND_FUNC_SDC ?= constraints/lpl_func.sdc
 BACKEND_SHIFT_SDC ?= constraints/lpl_shift.sdc
 BACKEND_THREADS := 8
+ECO_THREADS := 4
 CLOCK_SLEW_THREADS := 4
+ECO_CHANGES ?=
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -32,11 +34,21 @@ BACKEND_COMMON := tools/backend.mk flow/settings.tcl flow/backend_settings.tcl \
   $(BACKEND_FUNC_SDC) $(BACKEND_SHIFT_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 CTS_HASH := $(call content_hash,$(BACKEND_COMMON) flow/cts.tcl flow/clock_report.tcl,$(BACKEND_SETTINGS) $(BACKEND_UPSTREAM))
 ROUTE_HASH := $(call content_hash,$(BACKEND_COMMON) flow/route.tcl flow/clock_report.tcl,$(BACKEND_SETTINGS) CTS=$(CTS_HASH))
-FINAL_HASH := $(call content_hash,$(BACKEND_COMMON) scripts/clock_slew.tcl scripts/check_clock_slew.py,THREADS=$(CLOCK_SLEW_THREADS) ROUTE=$(ROUTE_HASH) $(shell $(OPENROAD) -version))
-GDS_HASH := $(call content_hash,tools/backend.mk flow/stream.py,ROUTE=$(ROUTE_HASH))
-FINAL_PICTURE_HASH := $(call content_hash,tools/backend.mk flow/settings.tcl flow/backend_settings.tcl flow/picture.tcl,ROUTE=$(ROUTE_HASH) $(shell $(OPENROAD) -version))
 
-backend_environment = LAYOUT_BUILD_DIR=$(BUILD_DIR) LAYOUT_SDC=$(BACKEND_FUNC_SDC) LAYOUT_SHIFT_SDC=$(BACKEND_SHIFT_SDC)
+# The ECO stage runs on the routed database with the change list that ECO_CHANGES names, or
+# with none, and the final views and every later stage follow its hash.
+ifneq ($(ECO_CHANGES),)
+ifeq ($(wildcard $(ECO_CHANGES)),)
+$(error ECO_CHANGES names no file: $(ECO_CHANGES))
+endif
+endif
+ECO_HASH := $(call content_hash,$(BACKEND_COMMON) flow/eco.tcl flow/clock_report.tcl $(ECO_CHANGES),THREADS=$(ECO_THREADS) CHANGES=$(ECO_CHANGES) $(shell $(LAYPNR) -version) ROUTE=$(ROUTE_HASH))
+FINAL_HASH := $(call content_hash,$(BACKEND_COMMON) scripts/clock_slew.tcl scripts/check_clock_slew.py,THREADS=$(CLOCK_SLEW_THREADS) ECO=$(ECO_HASH) $(shell $(OPENROAD) -version))
+GDS_HASH := $(call content_hash,tools/backend.mk flow/stream.py,ECO=$(ECO_HASH))
+FINAL_PICTURE_HASH := $(call content_hash,tools/backend.mk flow/settings.tcl flow/backend_settings.tcl flow/picture.tcl,ECO=$(ECO_HASH) $(shell $(OPENROAD) -version))
+
+backend_environment = LAYOUT_BUILD_DIR=$(BUILD_DIR) LAYOUT_SDC=$(BACKEND_FUNC_SDC) LAYOUT_SHIFT_SDC=$(BACKEND_SHIFT_SDC) \
+  ECO_CHANGES=$(ECO_CHANGES)
 backend_timed = /usr/bin/time -f '%e s, %M kB peak'
 
 # run_backend: log name, command
@@ -47,9 +59,10 @@ define run_backend
 	@echo "$(1): $$(cat $(BUILD_DIR)/reports/$(1)_time.txt)"
 endef
 
-.PHONY: cts route final gds picture
+.PHONY: cts route eco final gds picture
 cts: $(BUILD_DIR)/4_cts.odb
-route: $(BUILD_DIR)/6_final.odb
+route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/6_final.odb
 final: $(BUILD_DIR)/reports/clock_slew.rpt
 gds: $(BUILD_DIR)/6_final.gds
 picture: $(BUILD_DIR)/reports/final.png
@@ -57,8 +70,13 @@ picture: $(BUILD_DIR)/reports/final.png
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/stamps/cts.$(CTS_HASH) | $(BUILD_DIR)/3_place.odb
 	$(call run_backend,4_cts,$(LAYPNR) -threads $(BACKEND_THREADS) -no_splash -exit flow/cts.tcl)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/route.$(ROUTE_HASH) | $(BUILD_DIR)/4_cts.odb
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/stamps/route.$(ROUTE_HASH) | $(BUILD_DIR)/4_cts.odb
 	$(call run_backend,5_route,$(LAYPNR) -threads $(BACKEND_THREADS) -no_splash -exit flow/route.tcl)
+
+# The final views go first, so that a refused ECO leaves none behind for the later stages.
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/eco.$(ECO_HASH) | $(BUILD_DIR)/5_route.odb
+	rm -f $(addprefix $(BUILD_DIR)/6_final.,odb def v spef) $(BUILD_DIR)/reports/6_final.rpt
+	$(call run_backend,6_eco,$(LAYPNR) -threads $(ECO_THREADS) -no_splash -exit flow/eco.tcl)
 
 # clock slew at every corner of both modes, one session each
 $(BUILD_DIR)/reports/clock_slew.rpt: $(BUILD_DIR)/stamps/final.$(FINAL_HASH) | $(BUILD_DIR)/6_final.odb

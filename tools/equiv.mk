@@ -49,7 +49,7 @@ $(EQUIV_VERDICT): $(BUILD_DIR)/stamps/equiv.$(EQUIV_HASH) | $(SYNTH_NETLIST)
 # ties to 0, are taken off both designs. Filler and tap cells carry no logic and are dropped.
 EQUIV_FINAL_NETLIST := $(BUILD_DIR)/6_final.v
 EQUIV_FINAL_VERDICT := $(BUILD_DIR)/equiv_final/verdict.txt
-EQUIV_FINAL_HASH := $(call content_hash,$(EQUIV_INPUTS) scripts/strip_scan_outputs.py,$(EQUIV_SETTINGS) ROUTE=$(ROUTE_HASH))
+EQUIV_FINAL_HASH := $(call content_hash,$(EQUIV_INPUTS) scripts/strip_scan_outputs.py,$(EQUIV_SETTINGS) ECO=$(ECO_HASH))
 
 .PHONY: equiv-final
 equiv-final: $(EQUIV_FINAL_VERDICT)

@@ -19,11 +19,11 @@ $(BUILD_DIR)/stamps/%:
 	touch $@
 endif
 
-# The views follow the routing and stream stages' hashes, as the layout stages follow theirs.
+# The views follow the ECO and stream stages' hashes, as the layout stages follow theirs.
 HANDOFF_INPUTS := tools/handoff.mk flow/handoff.tcl flow/settings.tcl flow/backend_settings.tcl \
   $(HANDOFF_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl rtl/$(DESIGN).sv scripts/check_handoff.py
 HANDOFF_SETTINGS := THREADS=$(HANDOFF_THREADS) CORNERS=$(HANDOFF_CORNERS) $(shell $(LAYPNR) -version) STA=$(shell $(STA) -version) \
-  ROUTE=$(ROUTE_HASH) GDS=$(GDS_HASH)
+  ECO=$(ECO_HASH) GDS=$(GDS_HASH)
 HANDOFF_HASH := $(call content_hash,$(HANDOFF_INPUTS),$(HANDOFF_SETTINGS))
 
 # checks of the views
