@@ -34,9 +34,10 @@ include tools/synth.mk
 include tools/equiv.mk
 
 # continuous integration
-# The function checks and the flow at full size through detailed routing, held to the floorplan
-# and scan targets, the early sign-off of the placed design, the router's checks and the
-# equivalence of the routed netlist with the RTL.
+# The function checks and the flow at full size through detailed routing and the ECO stage,
+# held to the floorplan and scan targets, the early sign-off of the placed design, the router's
+# checks, the rail loop's slack on the final layout and the equivalence of the routed netlist
+# with the RTL.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 
@@ -46,10 +47,10 @@ ci: ci-function ci-flow
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
-ci-flow: route check-floorplan equiv-final
+ci-flow: eco check-floorplan equiv-final
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci-early
 	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \
-	  --rail-loop $(BUILD_DIR)/reports/place_summary.rpt
+	  --rail-loop $(BUILD_DIR)/reports/6_final.rpt
 -include tools/checks.mk
 -include tools/handoff.mk
 
@@ -61,5 +62,5 @@ ci-flow: route check-floorplan equiv-final
 .PHONY: signoff
 signoff: gds picture final handoff check-floorplan scan-sim xprop-sim equiv-final
 	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \
-	  --rail-loop $(BUILD_DIR)/reports/place_summary.rpt
+	  --rail-loop $(BUILD_DIR)/reports/6_final.rpt
 	signoff run $(SIGNOFF_CONFIG)

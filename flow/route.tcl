@@ -59,31 +59,3 @@ tee -file $reports/5_route.rpt -quiet [list puts "router violations: $violations
 write_db $results/5_route.odb
 write_def $results/5_route.def
 
-# fill
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# final views
-# The DEF and database are written ahead of extraction, which drops the
-# router's patches.
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog $results/6_final.v
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
-
-set report $reports/6_final.rpt
-tee -file $report -quiet [list puts "router violations: $violations"]
-tee -file $report -append -quiet [list report_slacks [concat $func_scenes shift_ss shift_ff]]
-tee -file $report -append -quiet [list report_clock_arrivals $core_clock_port $func_scenes]
-tee -file $report -append -quiet [list report_macro_clocks $core_clock_port {ss ff}]
-foreach scene $func_scenes {
-    tee -file $report -append -quiet [list report_clock_skew -scenes $scene]
-    tee -file $report -append -quiet [list report_clock_latency -scenes $scene]
-}
-tee -file $report -append -quiet [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
-tee -file $report -append -quiet [list report_checks -path_delay max -scenes ss -format full_clock_expanded]
-tee -file $report -append -quiet [list report_checks -path_delay min -scenes ff -format full_clock_expanded]
-tee -file $report -append -quiet [list report_wire_length -summary -detailed_route]

@@ -31,7 +31,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--design", default="lpl")
-    parser.add_argument("--rail-loop", help="placement summary with the rail loop's slack")
+    parser.add_argument("--rail-loop", help="report with the rail loop's slack at the slow corner, both ways")
     args = parser.parse_args()
 
     try:
@@ -71,7 +71,7 @@ def main():
         with open(args.rail_loop) as handle:
             rail = [RAIL_LOOP_LINE.match(line.strip()) for line in handle]
         rail = [match for match in rail if match]
-        if len(rail) != 2:
+        if sorted(match["side"] for match in rail) != ["from", "to"]:
             print(f"check_flow: {args.rail_loop} does not give the rail loop's slack both ways")
             return 2
         for match in rail:
