@@ -2,7 +2,6 @@ BUILD_DIR ?= build/lpl
 DESIGN ?= lpl
 FLOW_HOME ?= /opt/orfs/flow
 POPPY ?= poppy
-CHECK_CPUS ?= 8-11
 CHECK_THREADS := 4
 CHECK_TIMEOUT ?= 300
 
@@ -11,9 +10,8 @@ CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asa
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 MACRO_MODELS := models/fakeram7_256x32.v models/fakeram_256x64.v
 
-poppy_run = timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) $(POPPY) sim --threads $(CHECK_THREADS) \
+poppy_run = timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) \
   --build-threads $(CHECK_THREADS)
-poppy_unpinned = timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 
 # threshold shells
 # The kit models only the RVT cells, so each LVT and SLVT cell of the netlist gets a shell
@@ -52,24 +50,15 @@ SCAN_SIM_LOG := $(BUILD_DIR)/logs/scan_sim.log
 scan-sim: $(SCAN_SIM_NETLIST) $(SCAN_SIM_CHAINS) tb/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
 	rm -rf $(SCAN_SIM_DIR) $(SCAN_SIM_REPORT)
 	mkdir -p $(SCAN_SIM_DIR) $(BUILD_DIR)/reports $(BUILD_DIR)/logs
-	@test $(SCAN_SIM_CHAINS) -ot $(SCAN_SIM_NETLIST) \
-	  || { echo "scan-sim: $(SCAN_SIM_CHAINS) is not older than $(SCAN_SIM_NETLIST)"; exit 1; }
-	@flops=$$(grep -cE '^ *SDFH[a-z0-9]+_ASAP7_75t_[A-Z]+ ' $(SCAN_SIM_NETLIST)); \
-	chained=$$(awk '$$1 == "chain" { sum += $$4 } END { print sum + 0 }' $(SCAN_SIM_CHAINS)); \
-	echo "netlist $(SCAN_SIM_NETLIST): $$flops scan flops, chain report: $$chained" > $(SCAN_SIM_REPORT); \
-	[ "$$flops" -gt 0 ] && [ "$$flops" -eq "$$chained" ] \
-	  || { cat $(SCAN_SIM_REPORT); echo "scan-sim: the chain report does not cover the netlist's scan flops"; exit 1; }
+	python3 scripts/check_scan_sim.py chains --netlist $(SCAN_SIM_NETLIST) --chains $(SCAN_SIM_CHAINS) \
+	  --report $(SCAN_SIM_REPORT)
 	@awk '$(VT_SHELLS)' $(CELL_MODELS) > $(SCAN_SIM_DIR)/vt_shells.v
 	@start=$$(date +%s); status=0; \
 	$(poppy_run) --top scan_shift_tb -nospecify \
 	  $(CELL_MODELS) $(SCAN_SIM_DIR)/vt_shells.v $(MACRO_MODELS) $(SCAN_SIM_NETLIST) tb/scan_shift_tb.sv \
 	  +chains=$(SCAN_SIM_CHAINS) +seed=$(SCAN_SIM_SEED) > $(SCAN_SIM_LOG) 2>&1 || status=$$?; \
-	grep -E '^(chain|scan shift:) ' $(SCAN_SIM_LOG) >> $(SCAN_SIM_REPORT); \
-	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(SCAN_SIM_REPORT); \
-	cat $(SCAN_SIM_REPORT); \
-	[ $$status -eq 0 ] || { tail -20 $(SCAN_SIM_LOG); exit 1; }; \
-	grep -qx 'scan shift: 16 passed, 0 failed' $(SCAN_SIM_REPORT) \
-	  || { echo "scan-sim: no passing result line in $(SCAN_SIM_LOG)"; exit 1; }
+	python3 scripts/check_scan_sim.py result --log $(SCAN_SIM_LOG) --chains $(SCAN_SIM_CHAINS) \
+	  --status $$status --seconds $$(( $$(date +%s) - start )) --report $(SCAN_SIM_REPORT)
 
 # unknown control outputs
 # One run starts from an unknown state in four states and each seed from a random two-state
@@ -83,7 +72,7 @@ xprop-sim: $(XPROP_RTL_FILES) tb/xprop_tb.sv models/ICGx1_ASAP7_75t_R.v $(MACRO_
 	rm -f $(XPROP_REPORT)
 	mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
 	@test -n "$(XPROP_RTL_FILES)" || { echo "xprop-sim: no RTL files"; exit 1; }
-	@failed=0; \
+	@runs=""; \
 	for run in four_state $(addprefix random_,$(XPROP_SEEDS)); do \
 	  case $$run in \
 	    four_state) options="+start=unknown";; \
@@ -93,30 +82,17 @@ xprop-sim: $(XPROP_RTL_FILES) tb/xprop_tb.sv models/ICGx1_ASAP7_75t_R.v $(MACRO_
 	  start=$$(date +%s); status=0; \
 	  $(poppy_run) --top xprop_tb --timescale 1ns/1ps $$options \
 	    $(XPROP_RTL_FILES) models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) tb/xprop_tb.sv > $$log 2>&1 || status=$$?; \
-	  echo "run $$run ($$options)" >> $(XPROP_REPORT); \
-	  grep -E '^(vo_|hready|hresp|scan_out|xprop:)' $$log | sed 's/^/  /' >> $(XPROP_REPORT); \
-	  echo "  exit $$status after $$(( $$(date +%s) - start )) s" >> $(XPROP_REPORT); \
-	  if [ $$status -ne 0 ] || ! grep -qx 'xprop: 7 passed, 0 failed' $$log; then \
-	    failed=$$((failed + 1)); tail -20 $$log; \
-	  fi; \
+	  runs="$$runs --run $$run $$log $$status $$(( $$(date +%s) - start ))"; \
 	done; \
-	signatures=$$(grep -o 'signature [0-9a-f]*' $(XPROP_REPORT) | sort | uniq -c); \
-	echo "signatures:" >> $(XPROP_REPORT); \
-	echo "$$signatures" | sed 's/^ */  /' >> $(XPROP_REPORT); \
-	cat $(XPROP_REPORT); \
-	[ $$failed -eq 0 ] || { echo "xprop-sim: $$failed runs failed"; exit 1; }; \
-	[ $$(echo "$$signatures" | wc -l) -eq 1 ] \
-	  || { echo "xprop-sim: the runs disagree on the control outputs"; exit 1; }
+	python3 scripts/check_xprop_sim.py --outputs 7 $$runs --report $(XPROP_REPORT)
 
 # testbench over the size parameter
 # Each value of GAMMA_ENTRIES gets its own folder and a configuration that sets it on the bench
-# and on the design, since the bench itself overrides no parameter of the design. Every run of
-# design.json must pass at every value, and the workload run must show 4 pixels a cycle and
-# the same latency at every value, at most 8 cycles. The runs are not pinned to CPUs.
+# and on the design, since the bench itself overrides no parameter of the design. The runs are
+# those of design.json; scripts/check_bench_params.py judges their logs.
 BENCH_PARAM_VALUES ?= 8 32 40
 BENCH_PARAM_DIR := $(BUILD_DIR)/bench_params
 BENCH_PARAM_REPORT := $(BUILD_DIR)/reports/bench_params.rpt
-BENCH_PARAM_LOG := $(BUILD_DIR)/logs/bench_params.log
 BENCH_PARAM_MODELS := models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS)
 
 design_field = python3 -c 'import functools, json, sys; \
@@ -125,56 +101,27 @@ design_field = python3 -c 'import functools, json, sys; \
 
 .PHONY: bench-params
 bench-params: design.json $(BENCH_PARAM_MODELS)
-	rm -rf $(BENCH_PARAM_DIR) $(BENCH_PARAM_REPORT) $(BENCH_PARAM_LOG)
-	mkdir -p $(BENCH_PARAM_DIR) $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	rm -rf $(BENCH_PARAM_DIR) $(BENCH_PARAM_REPORT)
+	mkdir -p $(BENCH_PARAM_DIR) $(BUILD_DIR)/reports
 	@$(design_field) files > $(BENCH_PARAM_DIR)/rtl.txt && \
 	$(design_field) bench files > $(BENCH_PARAM_DIR)/bench.txt && \
 	$(design_field) bench plusargs > $(BENCH_PARAM_DIR)/runs.txt && \
 	$(design_field) clocks 0 period_ns > $(BENCH_PARAM_DIR)/period.txt \
 	  || { echo "bench-params: design.json could not be read"; exit 1; }
-	@grep -qx '+test=workload' $(BENCH_PARAM_DIR)/runs.txt \
-	  || { echo "bench-params: design.json has no run +test=workload"; exit 1; }
 	@period=$$(cat $(BENCH_PARAM_DIR)/period.txt); \
-	failed=0; latencies=""; \
 	for value in $(BENCH_PARAM_VALUES); do \
 	  dir=$(BENCH_PARAM_DIR)/gamma_$$value; \
 	  mkdir -p $$dir; \
 	  printf 'config lpl_tb_params;\n  design work.lpl_tb;\n  instance lpl_tb use #(.GAMMA_ENTRIES(%s));\n  instance lpl_tb.dut use #(.GAMMA_ENTRIES(%s));\nendconfig\n' \
 	    $$value $$value > $$dir/params.sv; \
-	  runs=0; passed=0; \
 	  while read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
-	    log=$$dir/$$name.log; \
-	    runs=$$((runs + 1)); status=0; start=$$(date +%s); \
-	    $(poppy_unpinned) --cache $$dir/cache --top lpl_tb_params --timescale 1ns/1ps \
+	    status=0; start=$$(date +%s); \
+	    $(poppy_run) --cache $$dir/cache --top lpl_tb_params --timescale 1ns/1ps \
 	      $$(cat $(BENCH_PARAM_DIR)/rtl.txt) $(BENCH_PARAM_MODELS) $$(cat $(BENCH_PARAM_DIR)/bench.txt) $$dir/params.sv \
-	      $$plusargs +period_ns=$$period < /dev/null > $$log 2>&1 || status=$$?; \
-	    echo "GAMMA_ENTRIES $$value, $$name: exit $$status after $$(( $$(date +%s) - start )) s" >> $(BENCH_PARAM_LOG); \
-	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	      passed=$$((passed + 1)); \
-	    else \
-	      reason=$$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $$log || tail -n 1 $$log); \
-	      [ $$status -eq 124 ] && reason="time-out after $(CHECK_TIMEOUT) s"; \
-	      echo "  $$name failed, exit $$status: $$reason" >> $$dir/failures.txt; \
-	    fi; \
+	      $$plusargs +period_ns=$$period < /dev/null > $$dir/$$name.log 2>&1 || status=$$?; \
+	    echo "exit $$status after $$(( $$(date +%s) - start )) s" > $$dir/$$name.status; \
 	  done < $(BENCH_PARAM_DIR)/runs.txt; \
-	  figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name { value = $$3 } END { print value }' $$dir/test=workload.log; }; \
-	  pixels=$$(figure pixels_per_cycle); latency=$$(figure latency_cycles); cycles=$$(figure cycles); \
-	  echo "GAMMA_ENTRIES $$value: $$passed of $$runs runs passed; workload pixels_per_cycle $${pixels:-none}, latency_cycles $${latency:-none}, cycles $${cycles:-none}" >> $(BENCH_PARAM_REPORT); \
-	  [ -f $$dir/failures.txt ] && cat $$dir/failures.txt >> $(BENCH_PARAM_REPORT); \
-	  if [ $$runs -eq 0 ] || [ $$passed -ne $$runs ]; then \
-	    failed=$$((failed + 1)); \
-	  elif ! awk -v value="$$pixels" 'BEGIN { exit !(value ~ /^[0-9.]+$$/ && value + 0 == 4) }'; then \
-	    echo "  the workload run does not show 4 pixels per cycle" >> $(BENCH_PARAM_REPORT); failed=$$((failed + 1)); \
-	  elif ! echo "$$latency" | grep -qE '^[0-9]+$$' || [ $$latency -gt 8 ]; then \
-	    echo "  the workload run does not show a latency of at most 8 cycles" >> $(BENCH_PARAM_REPORT); failed=$$((failed + 1)); \
-	  else \
-	    latencies="$$latencies $$latency"; \
-	  fi; \
 	done; \
-	if [ $$(echo $$latencies | tr ' ' '\n' | sort -u | wc -l) -gt 1 ]; then \
-	  echo "the latency differs between the values:$$latencies" >> $(BENCH_PARAM_REPORT); failed=$$((failed + 1)); \
-	fi; \
-	cat $(BENCH_PARAM_REPORT); \
-	[ $$failed -eq 0 ] || { echo "bench-params: $$failed failures"; exit 1; }; \
-	echo "bench-params: $(words $(BENCH_PARAM_VALUES)) values passed"
+	python3 scripts/check_bench_params.py --folder $(BENCH_PARAM_DIR) --runs $(BENCH_PARAM_DIR)/runs.txt \
+	  --report $(BENCH_PARAM_REPORT) $(BENCH_PARAM_VALUES)
