@@ -6,7 +6,7 @@ BACKEND_SHIFT_SDC ?= constraints/lpl_shift.sdc
 BACKEND_THREADS := 8
 ECO_THREADS := 4
 CLOCK_SLEW_THREADS := 4
-ECO_CHANGES ?=
+ECO_CHANGES ?= eco/hold_chain_loads.tcl
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -35,7 +35,8 @@ BACKEND_COMMON := tools/backend.mk flow/settings.tcl flow/backend_settings.tcl \
 CTS_HASH := $(call content_hash,$(BACKEND_COMMON) flow/cts.tcl flow/clock_report.tcl,$(BACKEND_SETTINGS) $(BACKEND_UPSTREAM))
 ROUTE_HASH := $(call content_hash,$(BACKEND_COMMON) flow/route.tcl flow/clock_report.tcl,$(BACKEND_SETTINGS) CTS=$(CTS_HASH))
 
-# The ECO stage runs on the routed database with the change list that ECO_CHANGES names, or
+# The ECO stage runs on the routed database with the change list that ECO_CHANGES names (by
+# default the loads moved ahead of hold chains), or
 # with none, and the final views and every later stage follow its hash.
 ifneq ($(ECO_CHANGES),)
 ifeq ($(wildcard $(ECO_CHANGES)),)
@@ -45,7 +46,7 @@ endif
 ECO_HASH := $(call content_hash,$(BACKEND_COMMON) flow/eco.tcl flow/clock_report.tcl $(ECO_CHANGES),THREADS=$(ECO_THREADS) CHANGES=$(ECO_CHANGES) $(shell $(LAYPNR) -version) ROUTE=$(ROUTE_HASH))
 FINAL_HASH := $(call content_hash,$(BACKEND_COMMON) scripts/clock_slew.tcl scripts/check_clock_slew.py,THREADS=$(CLOCK_SLEW_THREADS) ECO=$(ECO_HASH) $(shell $(OPENROAD) -version))
 GDS_HASH := $(call content_hash,tools/backend.mk flow/stream.py,ECO=$(ECO_HASH))
-FINAL_PICTURE_HASH := $(call content_hash,tools/backend.mk flow/settings.tcl flow/backend_settings.tcl flow/picture.tcl,ECO=$(ECO_HASH) $(shell $(OPENROAD) -version))
+FINAL_PICTURE_HASH := $(call content_hash,tools/backend.mk flow/settings.tcl flow/backend_settings.tcl flow/picture.tcl flow/units.tcl,ECO=$(ECO_HASH) $(shell $(OPENROAD) -version))
 
 backend_environment = LAYOUT_BUILD_DIR=$(BUILD_DIR) LAYOUT_SDC=$(BACKEND_FUNC_SDC) LAYOUT_SHIFT_SDC=$(BACKEND_SHIFT_SDC) \
   ECO_CHANGES=$(ECO_CHANGES)

@@ -23,7 +23,7 @@ FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS))
 PDN_HASH := $(call content_hash,flow/pdn.tcl,FLOORPLAN=$(FLOORPLAN_HASH))
 PLACE_INPUTS := flow/place.tcl flow/stitch.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 PLACE_HASH := $(call content_hash,$(PLACE_INPUTS),PDN=$(PDN_HASH) SDC=$(LAYOUT_SDC))
-PICTURE_HASH := $(call content_hash,flow/place_picture.tcl flow/settings.tcl,PLACE=$(PLACE_HASH) $(shell $(OPENROAD) -version))
+PICTURE_HASH := $(call content_hash,flow/place_picture.tcl flow/units.tcl flow/settings.tcl,PLACE=$(PLACE_HASH) $(shell $(OPENROAD) -version))
 
 layout_environment = LAYOUT_BUILD_DIR=$(BUILD_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
 
