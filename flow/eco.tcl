@@ -223,6 +223,7 @@ foreach line $rail_lines {
 }
 tee -file $report -append -quiet [list report_clock_arrivals $core_clock_port $func_scenes]
 tee -file $report -append -quiet [list report_macro_clocks $core_clock_port {ss ff}]
+tee -file $report -append -quiet [list report_clock_cells $core_clock_port]
 foreach scene $func_scenes {
     tee -file $report -append -quiet [list report_clock_skew -scenes $scene]
     tee -file $report -append -quiet [list report_clock_latency -scenes $scene]
