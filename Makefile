@@ -34,17 +34,17 @@ include tools/synth.mk
 include tools/equiv.mk
 
 # continuous integration
-# The function checks and the flow at full size through detailed routing and the ECO stage,
-# held to the floorplan and scan targets, the early sign-off of the placed design, the router's
-# checks, the rail loop's slack on the final layout and the equivalence of the routed netlist
-# with the RTL.
+# The function checks, the testbench at GAMMA_ENTRIES 8, 32 and 40, and the flow at full size
+# through detailed routing and the ECO stage, held to the floorplan and scan targets, the early
+# sign-off of the placed design, the router's checks, the rail loop's slack on the final layout
+# and the equivalence of the routed netlist with the RTL.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci ci-function ci-flow
 ci: ci-function ci-flow
 
-ci-function:
+ci-function: bench-params
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
 ci-flow: eco check-floorplan equiv-final
@@ -60,7 +60,7 @@ ci-flow: eco check-floorplan equiv-final
 # scan shift and four-state simulations, clock slew at every corner and mode, the rail loop
 # and the router's results.
 .PHONY: signoff
-signoff: gds picture final handoff check-floorplan scan-sim xprop-sim equiv-final
+signoff: gds picture final handoff check-floorplan scan-sim xprop-sim bench-params equiv-final
 	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \
 	  --rail-loop $(BUILD_DIR)/reports/6_final.rpt
 	signoff run $(SIGNOFF_CONFIG)
