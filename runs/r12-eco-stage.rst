@@ -1,13 +1,13 @@
-r11: ECO stage on the routed database
+r12: ECO stage on the routed database
 =====================================
 
 The routing stage now ends at ``5_route.odb``, and an ECO stage
 (``flow/eco.tcl``, ``make eco``) writes the final views from it. It was run on
 the routed database of the build at commit ``ad3051e``, the layout of r10
 (460,910 um of wire), with the change list ``eco/hold_chain_loads.tcl``
-(``make eco ECO_CHANGES=eco/hold_chain_loads.tcl``). The default change list
-is empty, so a rebuild gets the stage's repair alone unless ``ECO_CHANGES``
-names a list. The clock tree and routing stages were not run again: their
+(``make eco ECO_CHANGES=eco/hold_chain_loads.tcl``). This list has since
+become the default of ``ECO_CHANGES``, so every rebuild applies it; an empty
+``ECO_CHANGES`` leaves the stage's repair alone. The clock tree and routing stages were not run again: their
 stamps were moved to the new hashes, since the routing script only lost its
 final steps. The new routing script, run on 4 threads from the same clock tree
 database, wrote a ``5_route.def`` identical to the one in the build.
@@ -55,7 +55,7 @@ violation. The whole stage took 63 s on 4 threads.
 
    * - figure
      - routed database (r10 layout)
-     - after the ECO (r11)
+     - after the ECO (r12)
    * - setup WNS, SS (flow, extracted)
      - +6.6 ps (``record_sum[0]``)
      - +20.6 ps (``u_alloc.divide_remainder[31]``)
