@@ -384,7 +384,7 @@ Pixel output path
    * - cycle
      - stage
    * - 0
-     - input port register at the west edge
+     - input port register, in the west half
    * - 1
      - position counters, zone column and horizontal phase
    * - 2
@@ -581,9 +581,14 @@ die of 223.02 x 111.51 um.
    * - 2 gain banks (16.72 x 42 um)
      - north edge at the east end, facing a 10 um channel
    * - estimator lanes and gamma tables
-     - west, below the zone banks
-   * - allocator and rate limiter
-     - the 84 um stretch between the two groups of banks
+     - west, below the zone banks, reaching into the west third of the stretch
+   * - zone accumulator
+     - beside the east end of the zone banks, in the north of the stretch
+   * - allocator, configuration registers, AHB-Lite slave
+     - the 84 um stretch between the two groups of banks, the slave at its
+       south pins
+   * - rate limiter
+     - below and between the gain banks, which it reads and writes
    * - upsampler, gain stage, output registers
      - east
    * - video in, ``vi_*``
@@ -610,12 +615,10 @@ Clock tree
 ``core_clk`` enters at the south centre. One tree, built from the port,
 drives every register and clock gate, and balances the registers behind each
 gate against the ungated ones. It may copy a gate whose registers lie far
-apart.
-No clock gate stands behind another, since synthesis infers no gate for
+apart. No clock gate stands behind another, since synthesis infers no gate for
 registers that an instantiated gate already clocks. The registers' insertion
-delay must lie within a range of 60 ps at the slow corner, and the input port
-register on the west edge and the output port register on the east edge
-within 30 ps of the mean arrival. The tree is built with a skew bound of 40 ps,
+delay must lie within a range of 60 ps at the slow corner, and the input and
+output port registers within 30 ps of the mean arrival. The tree is built with a skew bound of 40 ps,
 leaving the rest for legalization and routing.
 
 The clock path transition limit is a tenth of the ``core_clk`` period (74 ps)
