@@ -97,6 +97,12 @@ limit. They are BUFx12f since; with them the routed layout read a range of
 slowest clock pin 59.8 ps at SS (a rate limiter register), 39.4 ps at FF.
 The port registers lie within 8 ps of the mean at every corner.
 
+A tighter skew bound of 25 ps was tried on the same placement. The tree
+builder then used 1,741 clock buffers instead of 908, the mean insertion rose
+from 239 to 261 ps, the range fell only from 32.1 to 27.6 ps at SS, and setup
+at the clock tree stage fell from +21.4 to +6.3 ps with 3,488 hold buffers.
+The bound stays at 40 ps.
+
 The clock slew script now fails where a clock has no clock path limit or a
 pin of the tree carries no clock with a limit. Seen failing on two bad
 inputs, on the routed layout at SS in functional mode::
