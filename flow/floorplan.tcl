@@ -210,7 +210,12 @@ foreach term [$block getBTerms] {
     lappend south_pins $name
   }
 }
+
+# htrans[0] is never read, so no wire places it; it stands with the other bus pins.
+set south_pins [lsearch -all -inline -not -exact $south_pins {htrans[0]}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
+set_io_pin_constraint -pin_names {htrans[0]} \
+  -region bottom:[expr {$center_x + $center_pin_span / 2}]-[expr {$center_x + 2 * $center_pin_span}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -exclude top:* -exclude left:* -exclude right:* -min_distance 2 -min_distance_in_tracks
 
