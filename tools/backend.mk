@@ -36,8 +36,8 @@ CTS_HASH := $(call content_hash,$(BACKEND_COMMON) flow/cts.tcl flow/clock_report
 ROUTE_HASH := $(call content_hash,$(BACKEND_COMMON) flow/route.tcl flow/clock_report.tcl,$(BACKEND_SETTINGS) CTS=$(CTS_HASH))
 
 # The ECO stage runs on the routed database with the change list that ECO_CHANGES names (by
-# default the loads moved ahead of hold chains), or
-# with none, and the final views and every later stage follow its hash.
+# default the loads moved ahead of hold chains), or with none where it is empty. The final views
+# and every later stage follow its hash.
 ifneq ($(ECO_CHANGES),)
 ifeq ($(wildcard $(ECO_CHANGES)),)
 $(error ECO_CHANGES names no file: $(ECO_CHANGES))
