@@ -27,3 +27,9 @@ set_input_delay {*}$hclk_edge -max $port_budget $fabric_inputs
 set fabric_outputs [get_ports {hrdata* hreadyout hresp scan_out[15]}]
 set_output_delay {*}$hclk_edge -min 0 $fabric_outputs
 set_output_delay {*}$hclk_edge -max $port_budget $fabric_outputs
+
+# resets
+# The tester holds both resets inactive in shift, and scan_mode routes them around the
+# synchronizers, so the release of hresetn into the core's view of it is not held against
+# core_clk here, as in the functional mode.
+set_false_path -hold -from [get_ports hresetn] -to [get_cells u_fabric_reset_seen.stage*]

@@ -6,7 +6,10 @@ alone, by working concrete cases through it. The table keeps each fault that
 was shown with a failing case, the change that followed, and the testbench
 run or flow run that covers it. Findings R1 to R11 came from the first review
 of the plan. S1 to S5 came from a second reading of the plan and were each
-checked against the specification as it then stood.
+checked against the specification as it then stood. C1 to C8 came from a
+review of the changed clock plan (one tree under a skew bound, no gate
+behind a gate, transition limits), worked against the requirements, the
+specification and the reports of run r14.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +131,62 @@ checked against the specification as it then stood.
      - The pass-0 sweep writes the displayed fallback into every stale slot
        before the class passes.
      - ``test=overrun``
+   * - C1
+     - The hand-off timing views were written with the constraints' derates
+       in place, while the integration notes said their arcs carry none; a
+       chip that adds its own 5% derates the block twice (``vi_data[8]``
+       setup arc 38.05 ps at SS).
+     - medium
+     - The views are written after the derates are removed.
+     - hand-off views of r15
+   * - C2
+     - The insertion delays in the integration notes came from the flow's
+       report, which counts the port's driving cell, and left the SRAM pins
+       out, while the views count neither the cell nor leave out the SRAMs
+       (SS register mean 231.8 ps against 209.4 ps in the view's session).
+     - medium
+     - The notes give both figures and say what each includes.
+     - integration notes, r15
+   * - C3
+     - The SRAM clock advance was aimed once, at SS on placement parasitics,
+       and nothing aimed or reported it again: after routing it ran from
+       40.8 ps ahead to 22.1 ps behind the register mean.
+     - medium
+     - The ECO stage aims each SRAM buffer again on the extracted layout and
+       reports every SRAM's offset.
+     - ECO report and final report of r15
+   * - C4
+     - At the clock tree stage five zone-bank clock pins read 83 to 88 ps
+       against the 74 ps limit, by placement parasitics.
+     - low
+     - None needed: the limit is judged on the final layout, where the
+       slowest clock pin reads 59.8 ps; the SRAM buffers are BUFx12f.
+     - ``make final`` of r14 and r15
+   * - C5
+     - In shift the removal of ``hresetn`` into the core's view of it was
+       timed against ``core_clk``, and hold repair put 12 buffers on
+       ``hresetn``, though ``scan_mode`` bypasses that synchronizer.
+     - low
+     - The shift constraints hold it as the functional ones do.
+     - hold in shift, r15
+   * - C6
+     - The routing and ECO stages read the constraints before any
+       parasitics, so their port budgets counted from an arrival about 13 ps
+       later than the mean.
+     - low
+     - The ECO stage reads the constraints again over the extracted layout.
+     - ECO stage of r15
+   * - C7
+     - The specification said every SRAM figure carries a 10% derate; the
+       constraints derate the SRAMs' delays but not their setup and hold
+       checks.
+     - low
+     - The specification says so; the checks are taken as the typical view
+       gives them.
+     - specification, SRAM banks
+   * - C8
+     - The r14 record put 42 ps of skew on the worst setup path; the shared
+       clock path gives back 11.8 ps, so it is about 31 ps.
+     - low
+     - The record was corrected.
+     - r14 record

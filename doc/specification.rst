@@ -473,7 +473,8 @@ every slot of both gain banks, one word of each bank a cycle, before
 the frame covered are read as data.
 
 Both macros have a typical-only Liberty view, so every figure that depends
-on them is an estimate and carries a 10% derate. During scan shift the chip
+on them is an estimate. Their delays carry a 10% derate; their setup and
+hold checks are taken as the view gives them. During scan shift the chip
 enables are held low.
 
 Configuration and commit

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] backend_settings.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] clock_hookup.tcl]
 set_thread_count $thread_count
 file mkdir $reports
 
@@ -8,14 +9,6 @@ read_modes
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-
-proc location {pin} {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
-}
 
 # macro clock pins off the tree
 # The SRAMs are clocked sram_clock_advance ahead of the registers, which the
@@ -41,60 +34,6 @@ clock_tree_synthesis -root_buf $clock_root_cell \
     -clone_clock_gates \
     -apply_ndr none
 estimate_parasitics -placement
-
-# SRAMs by arrival
-# An SRAM's buffer may take any net of the buffer tree that carries its clock.
-# The chosen net is the one whose driver is nearest in time to what the pin
-# needs, with a price on distance and a cap on the pins each net takes.
-proc buffer_tree {root} {
-    set nets {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        lappend nets $net
-        foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-            set cell [get_property $pin instance]
-            if {[get_property $cell is_buffer]} {
-                lappend pending [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
-            }
-        }
-    }
-    return $nets
-}
-
-proc net_timing {nets} {
-    set timing {}
-    foreach net $nets {
-        set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
-        if {$driver eq ""} continue
-        dict set timing $net [list [clock_latency $::core_clock_port $driver ss] {*}[location $driver]]
-    }
-    return $timing
-}
-
-proc nearest_in_time {timing pin required} {
-    lassign [location $pin] pin_x pin_y
-    set best {}
-    set best_cost inf
-    dict for {net place} $timing {
-        lassign $place arrival x y
-        if {[dict exists $::added_pins $net] && [dict get $::added_pins $net] >= $::clock_pins_per_net} continue
-        set cost [expr {abs($arrival - $required) + (abs($x - $pin_x) + abs($y - $pin_y)) * $::clock_ps_per_um}]
-        if {$cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-        }
-    }
-    return $best
-}
-
-proc move_pin {pin net} {
-    set old [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    if {$old eq $net} return
-    disconnect_pin $old $pin
-    connect_pin $net $pin
-    dict incr ::added_pins $net
-}
 
 set added_pins {}
 

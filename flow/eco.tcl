@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] backend_settings.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] clock_hookup.tcl]
 file mkdir $reports
 
 read_design $results/5_route.odb
@@ -24,6 +25,18 @@ estimate_parasitics -global_routing
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/5_route.spef
 read_spef $results/5_route.spef
+
+# The port budgets count from the mean clock arrival, which the constraints
+# take when they are read, so they are read again over the extracted layout.
+proc read_modes_again {} {
+    read_modes
+    foreach mode {func shift} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
+read_modes_again
 
 set eco_report $reports/6_eco.rpt
 file delete $eco_report
@@ -91,6 +104,34 @@ set instances_before [instance_states]
 set nets_before [net_states]
 
 global_route -start_incremental
+
+# SRAM clocks aimed again
+# The clock tree stage hung each SRAM's buffer on the tree by placement
+# parasitics. On the extracted layout a buffer whose SRAM misses its aim,
+# sram_clock_advance ahead of the register mean at SS, by more than
+# clock_balance_tolerance moves to the tree net that comes nearest. The nets
+# that it leaves and joins are routed again below.
+set root_net [get_full_name [get_nets -of_objects [get_ports $core_clock_port]]]
+set latencies [dict values [register_latencies $core_clock_port ss]]
+set sram_target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $sram_clock_advance}]
+set main_timing [net_timing [buffer_tree $root_net]]
+set added_pins {}
+report_line [format "SRAM clock aim at SS: %.1f ps" $sram_target]
+foreach pin [all_registers -rise_clock $core_clock_port -clock_pins] {
+    if {![is_hard_macro [get_property $pin instance]]} continue
+    set buffer [get_property [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]
+    set buffer_name [get_full_name $buffer]
+    set error [expr {[clock_latency $core_clock_port $pin ss] - $sram_target}]
+    set input [get_full_name [get_nets -of_objects [get_pins $buffer_name/A]]]
+    if {abs($error) > $clock_balance_tolerance && [dict exists $main_timing $input]} {
+        set required [expr {[lindex [dict get $main_timing $input] 0] - $error}]
+        unset_dont_touch $buffer
+        move_pin $buffer_name/A [nearest_in_time $main_timing [get_pins $buffer_name/A] $required]
+        set_dont_touch $buffer
+    }
+    report_line [format "  %s %+.1f ps from the aim, buffer on %s" [get_full_name $pin] $error \
+        [get_full_name [get_nets -of_objects [get_pins $buffer_name/A]]]]
+}
 
 # change list, then repair
 # The repair runs after the change list, so that it mends what the change
@@ -201,6 +242,7 @@ write_verilog $results/6_final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
+read_modes_again
 
 report_line "slack on the final layout:"
 tee -file $eco_report -append -quiet [list report_slacks [concat $func_scenes shift_ss shift_ff]]

@@ -36,9 +36,15 @@ tee -file $report -append -quiet [list report_checks -path_delay min -from [get_
 tee -file $report -append -quiet [list report_checks -path_delay max -to [get_ports vo_data*] -format full_clock_expanded]
 tee -file $report -append -quiet [list report_checks -path_delay min -to [get_ports vo_data*] -format full_clock_expanded]
 
-# timing view
-write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
+# clock arrival without the port's driving cell, for the chip's clock budget
+tee -file $report -append -quiet [list report_clock_latency]
 
 if {$corner eq "ss"} {
     write_sdc $handoff_dir/$design.sdc
 }
+
+# timing view
+# The chip level applies its own on-chip variation, so the view's arcs carry
+# no derate.
+unset_timing_derate
+write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib

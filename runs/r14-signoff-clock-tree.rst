@@ -63,7 +63,8 @@ The worst paths are the classes that r08 named, now with the zone
 accumulator's off the list. The estimator lanes' products lead: the worst,
 ``slope_3[1]`` to ``product_low_4[13]`` of lane 3, is launched at 255.5 ps
 and captured at about 213 ps, on two branches of the tree that part below
-its first level, so about 42 ps of skew, derates included, lands on it. The
+its second level. With 11.8 ps given back for the shared part of the two
+clock paths, about 31 ps of skew, derates included, lands on it. The
 allocator's ``sum[0]`` to ``within_limit`` follows at +18.2 ps. No path needed
 a change: the tighter bound that would take the skew off these paths cost
 more than it gave (r11).
