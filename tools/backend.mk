@@ -32,7 +32,7 @@ endif
 BACKEND_SETTINGS := THREADS=$(BACKEND_THREADS) $(shell $(LAYPNR) -version)
 BACKEND_COMMON := tools/backend.mk flow/settings.tcl flow/backend_settings.tcl \
   $(BACKEND_FUNC_SDC) $(BACKEND_SHIFT_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-CTS_HASH := $(call content_hash,$(BACKEND_COMMON) flow/cts.tcl flow/clock_report.tcl,$(BACKEND_SETTINGS) $(BACKEND_UPSTREAM))
+CTS_HASH := $(call content_hash,$(BACKEND_COMMON) flow/cts.tcl flow/clock_report.tcl flow/clock_hookup.tcl,$(BACKEND_SETTINGS) $(BACKEND_UPSTREAM))
 ROUTE_HASH := $(call content_hash,$(BACKEND_COMMON) flow/route.tcl flow/clock_report.tcl,$(BACKEND_SETTINGS) CTS=$(CTS_HASH))
 
 # The ECO stage runs on the routed database with the change list that ECO_CHANGES names (by
@@ -43,7 +43,7 @@ ifeq ($(wildcard $(ECO_CHANGES)),)
 $(error ECO_CHANGES names no file: $(ECO_CHANGES))
 endif
 endif
-ECO_HASH := $(call content_hash,$(BACKEND_COMMON) flow/eco.tcl flow/clock_report.tcl $(ECO_CHANGES),THREADS=$(ECO_THREADS) CHANGES=$(ECO_CHANGES) $(shell $(LAYPNR) -version) ROUTE=$(ROUTE_HASH))
+ECO_HASH := $(call content_hash,$(BACKEND_COMMON) flow/eco.tcl flow/clock_report.tcl flow/clock_hookup.tcl $(ECO_CHANGES),THREADS=$(ECO_THREADS) CHANGES=$(ECO_CHANGES) $(shell $(LAYPNR) -version) ROUTE=$(ROUTE_HASH))
 FINAL_HASH := $(call content_hash,$(BACKEND_COMMON) scripts/clock_slew.tcl scripts/check_clock_slew.py,THREADS=$(CLOCK_SLEW_THREADS) ECO=$(ECO_HASH) $(shell $(OPENROAD) -version))
 GDS_HASH := $(call content_hash,tools/backend.mk flow/stream.py,ECO=$(ECO_HASH))
 FINAL_PICTURE_HASH := $(call content_hash,tools/backend.mk flow/settings.tcl flow/backend_settings.tcl flow/picture.tcl flow/units.tcl,ECO=$(ECO_HASH) $(shell $(OPENROAD) -version))
