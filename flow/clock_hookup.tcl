@@ -8,13 +8,21 @@ proc location {pin} {
     list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
+# Nets that drive an SRAM's clock pin are left out, so that no clock pin is
+# hung behind another SRAM's buffer or its own.
 proc buffer_tree {root} {
     set nets {}
     set pending [list $root]
     while {[llength $pending]} {
         set pending [lassign $pending net]
+        set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+        set drives_macro 0
+        foreach pin $loads {
+            if {[is_hard_macro [get_property $pin instance]]} { set drives_macro 1 }
+        }
+        if {$drives_macro} continue
         lappend nets $net
-        foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        foreach pin $loads {
             set cell [get_property $pin instance]
             if {[get_property $cell is_buffer]} {
                 lappend pending [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
