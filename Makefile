@@ -55,12 +55,13 @@ ci-flow: eco check-floorplan equiv-final
 -include tools/handoff.mk
 
 # sign-off
-# The whole flow to GDS and the hand-off views, the sign-off command, and the project's own
-# checks of the targets that the command does not measure: floorplan and scan targets, the
-# scan shift and four-state simulations, clock slew at every corner and mode, the rail loop
-# and the router's results.
+# The whole flow to GDS and the hand-off views, the project's own checks of the targets that
+# the command does not measure (floorplan and scan targets, the scan shift and four-state
+# simulations, the testbench over GAMMA_ENTRIES, clock slew at every corner and mode, the rail
+# loop and the router's results), and the sign-off command under its release bars, which
+# leave nothing open and compare the run's figures with runs/signoff.csv.
 .PHONY: signoff
 signoff: gds picture final handoff check-floorplan scan-sim xprop-sim bench-params equiv-final
 	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \
 	  --rail-loop $(BUILD_DIR)/reports/6_final.rpt
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --release

@@ -384,7 +384,7 @@ Pixel output path
    * - cycle
      - stage
    * - 0
-     - input port register, in the west half
+     - input port register, in the west half of the core
    * - 1
      - position counters, zone column and horizontal phase
    * - 2
@@ -584,7 +584,7 @@ die of 223.02 x 111.51 um.
    * - estimator lanes and gamma tables
      - west, below the zone banks, reaching into the west third of the stretch
    * - zone accumulator
-     - beside the east end of the zone banks, in the north of the stretch
+     - beside the east end of the zone banks, across the west of the stretch
    * - allocator, configuration registers, AHB-Lite slave
      - the 84 um stretch between the two groups of banks, the slave at its
        south pins
