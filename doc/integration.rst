@@ -9,8 +9,9 @@ the Earwig-LPL interface describes.
 Views
 -----
 
-``make handoff`` writes the views into ``build/lpl/handoff/`` from the routed
-database.
+``make handoff`` writes the views into ``build/lpl/handoff/`` from the final
+database of the ECO stage, and ``scripts/check_handoff.py`` checks them (the
+abstract against the die and the ports, each Liberty view read back).
 
 .. list-table::
    :header-rows: 1
@@ -50,30 +51,131 @@ Placement and pins
 
 The die is 223.02 x 111.51 um. The video input pins are on the west edge and
 the video output pins on the east edge at the same heights, bit for bit, so
-the pixel bus passes straight through the strip. The AHB-Lite, clock, reset
-and scan pins are on the south edge, the clocks and resets within 30 um of
-its centre. No pin is on the north edge.
+the pixel bus passes straight through the strip. No pin is on the north edge.
+Positions are those of the release layout (run r15), in um from the die's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - position
+   * - ``vi_data``, ``vi_valid``, ``vi_sof``, ``vi_eol``, ``vi_eof``
+     - west
+     - y 5.1 to 62.2
+   * - ``vo_data``, ``vo_valid``, ``vo_sof``, ``vo_eol``, ``vo_eof``
+     - east
+     - y 5.1 to 62.2, each at the height of its ``vi_*`` bit
+   * - ``core_clk``
+     - south
+     - x 103.5
+   * - ``hclk``, ``hresetn``, ``core_rst_n``
+     - south
+     - x 126.3 to 126.5
+   * - AHB-Lite (``haddr``, ``hwdata``, ``hrdata``, ``hsel``, ``htrans``,
+       ``hwrite``, ``hsize``, ``hready``, ``hreadyout``, ``hresp``)
+     - south
+     - x 126.6 to 145.5
+   * - ``scan_mode``, ``scan_en``, ``scan_out``
+     - south
+     - x 132.9, x 79.0, x 152.7 to 156.8
+   * - ``scan_in``
+     - south
+     - spread from x 0.8 to 221.9, each near the start of its chain
+
+Timing
+------
+
+The pixel latency from the input port register to the output port register
+is 7 core cycles at every value of GAMMA_ENTRIES from 8 to 40, at 4.0 pixels
+per cycle (the testbench's workload run, r13 and r15). The video ports are
+registered at the boundary: the block takes 300 ps of input delay and
+335 ps of output delay against ``core_clk`` at SS.
+
+The rail loop, the one-cycle update of the headroom counters from the rail
+grants, has +82.8 ps of setup slack into the counters and +321.8 ps out of
+them on the final layout at SS with extracted parasitics (r15).
 
 Power
 -----
 
 VDD and VSS are the M9 straps, 1.6 um wide every 10.8 um, running north to
-south. The chip's grid should join every strap. With the workload of the
-testbench the static drop inside the block was 2.88% of the supply (run r08),
-so the chip's own grid has 0.12% of the 3% budget left above the block at
-that activity. That workload spends most of its cycles in vertical blank;
-continuous 8K video draws more, and the chip level should plan its share with
-that margin in mind.
+south. The chip's grid should join every strap. With the testbench's
+workload (3 us of active video in a 512 x 32 frame) the sign-off counted
+99.5 mW and a static drop of 2.88% (20.2 mV) inside the block, so the chip's
+own grid has 0.12% of the 3% budget left above the block at that activity
+(r15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - SRAM macros
+     - 71.7
+   * - sequential cells
+     - 13.8
+   * - combinational cells
+     - 7.7
+   * - clock network
+     - 6.4
+   * - total
+     - 99.5
+
+The SRAM figure is each SRAM's typical Liberty power plus the 3 mW (zone
+bank) or 5 mW (gain bank) per instance that the requirements state, which
+alone give 34 mW; the figure, the total and the drop are therefore
+pessimistic estimates. Of the total, the cells' and SRAMs' Liberty power is
+54.5 mW internal, 9.6 mW switching and 1.4 mW leakage. Continuous 8K video
+draws more than the test frame, and the chip level should plan its share
+with that in mind.
 
 Clocks and resets
 -----------------
 
-``core_clk`` (1.35 GHz) and ``hclk`` (200 MHz) are asynchronous. The core
-clock's insertion delay is about 261 ps at SS and 157 ps at FF to the
-registers' mean (run r08); the video port registers lie within 30 ps of that mean, so
-the abutting blocks can budget against one latency. Both resets may be
-asserted at any time and must be held low for at least 20 ns. ``hresetn``
-must be released synchronously to ``hclk``.
+``core_clk`` (1.35 GHz) and ``hclk`` (200 MHz) are asynchronous. One tree
+from the ``core_clk`` port drives all registers and clock gates. The chip's
+clock budget should take these insertion delays to the registers, from the
+flow's final report on the extracted layout of r15. They count the port's
+driving cell of the constraints (BUFx4) and the 5% derate, and leave the
+SRAM clock pins out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion, least to greatest
+     - mean
+     - range
+   * - SS
+     - 208.1 to 241.4 ps
+     - 220.3 ps
+     - 33.3 ps
+   * - TT
+     - 152.4 to 172.4 ps
+     - 160.3 ps
+     - 20.0 ps
+   * - FF
+     - 118.4 to 136.5 ps
+     - 127.5 ps
+     - 18.1 ps
+
+The timing views give the clock tree's own delay, without a driving cell and
+without derate, as the least and greatest clock tree path from the
+``core_clk`` pin. At the smallest input slew of their tables these are 175.4
+and 229.7 ps (SS), 135.3 and 165.5 ps (TT) and 106.6 and 131.6 ps (FF); the
+least is an SRAM clock pin. The video port registers lie within 12.1 ps of
+the register mean at every corner, so the abutting blocks can budget against
+one latency. The SRAM clock pins are clocked ahead of the registers on
+purpose, aimed at 20 ps at SS on the extracted layout, and read 7.1 to
+20.2 ps ahead at SS and from 7.1 ps ahead to 1.7 ps behind at FF. ``hclk``
+reaches its registers in 59 to 72 ps at SS in the flow's report. The clock
+path transition limit is 74 ps; the slowest pin of the trees read 64.2 ps at
+SS, at the input of an SRAM's clock buffer.
+
+Both resets may be asserted at any time and must be held low for at least
+20 ns. ``hresetn`` must be released synchronously to ``hclk``.
 
 Test
 ----

@@ -123,3 +123,53 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 12,416 (cells), 23,915 (core)
      - r10-clean-signoff.txt
+   * - r11
+     - 32
+     - clock tree, three ways; routed
+     - +27.3 (flow)
+     - 0
+     - +12.3 (flow)
+     - 0
+     - 0 (router)
+     - 23,915 (core)
+     - r11-clock-tree
+   * - r12
+     - 32
+     - ECO stage on the r10 layout
+     - +26.3
+     - 0
+     - +12.5
+     - 0
+     - 0 (router)
+     - 23,915 (core)
+     - r12-eco-stage
+   * - r13
+     - 8, 32, 40
+     - testbench and synthesis
+     - +1, +1, +2 (estimate)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 11,010, 13,868, 14,901 (cells)
+     - r13-gamma-range
+   * - r14
+     - 32
+     - sign-off, whole: PASS
+     - +17.7
+     - 0
+     - +15.5
+     - 0
+     - 0 (deck)
+     - 12,169 (cells), 23,915 (core)
+     - r14-signoff-clock-tree
+   * - r15
+     - 32
+     - sign-off, whole: PASS (release layout)
+     - +38.4
+     - 0
+     - +14.9
+     - 0
+     - 0 (deck)
+     - 12,260 (cells), 23,915 (core)
+     - r15-release-layout
