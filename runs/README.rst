@@ -173,3 +173,13 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 12,260 (cells), 23,915 (core)
      - r15-release-layout
+   * - r16
+     - 32
+     - make signoff, clean checkout, release bars: PASS
+     - +38.4
+     - 0
+     - +14.9
+     - 0
+     - 0 (deck)
+     - 12,260 (cells), 23,915 (core)
+     - r16-release
