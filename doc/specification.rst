@@ -601,7 +601,10 @@ die of 223.02 x 111.51 um.
 
 No pin is on the north edge. The macro row stands on the M4 track grid, since
 the macros' pins lie on a 0.048 um pitch from their origin. Signals route on
-M1 to M7.
+M2 to M7; M1 keeps the cells' own pins. The macros and pins are placed by the
+floorplan script and the cells by the placer alone, which follows the data
+flow between them. The units' places in the table are those of the release
+placement (run r15), as ``scripts/unit_extents.tcl`` reads them.
 
 The power grid has M1 and M2 rails in every row, M5 straps of 0.216 um every
 5.4 um, M6 straps of 0.288 um every 10.8 um, M7 straps of 0.544 um every
