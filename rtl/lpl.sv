@@ -182,6 +182,7 @@ module lpl #(
   ) u_regs (
     .clk                 (core_clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .fabric_reset_seen_n (fabric_reset_seen_n),
     .req_toggle          (req_toggle),
     .req_word            (req_word),

@@ -3,6 +3,7 @@ module lpl_regs #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         fabric_reset_seen_n,
 
   input  logic         req_toggle,
@@ -81,12 +82,22 @@ module lpl_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      access_addr <= req_word[42:33];
-      access_write <= req_word[32];
-      access_wdata <= req_word[31:0];
-    end
+  // The registers below change only on a bus access or a commit, so each group
+  // is clocked through a gate of its own. The gates open during reset, so that
+  // the synchronous reset reaches every register.
+  logic request_clk;
+
+  lpl_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    access_addr <= req_word[42:33];
+    access_write <= req_word[32];
+    access_wdata <= req_word[31:0];
   end
 
   // address decode, one cycle ahead of the access
@@ -101,13 +112,20 @@ module lpl_regs #(
   assign gamma_address = (access_addr[11:10] == 2'b01) && (access_addr[9:8] != 2'b11)
                          && (32'(access_addr[7:2]) < GAMMA_ENTRIES);
 
-  always_ff @(posedge clk) begin
-    if (decode_valid) begin
-      word_select <= 64'd1 << access_addr[7:2];
-      low_hit <= access_addr[11:8] == 4'h0;
-      r2g_hit <= (access_addr[11:8] == 4'h1) && (access_addr[7:2] <= 6'd32);
-      gamma_hit <= gamma_address;
-    end
+  logic decode_clk;
+
+  lpl_clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (decode_valid),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    word_select <= 64'd1 << access_addr[7:2];
+    low_hit <= access_addr[11:8] == 4'h0;
+    r2g_hit <= (access_addr[11:8] == 4'h1) && (access_addr[7:2] <= 6'd32);
+    gamma_hit <= gamma_address;
   end
 
   // write enables, high in the access cycle only
@@ -156,72 +174,134 @@ module lpl_regs #(
   logic [11:0]  r2g [33];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       enable <= 1'b0;
+    else if (scalar_write[0])
+      enable <= access_wdata[0];
+  end
+
+  logic [6:2] scalar_clk;
+
+  for (genvar k = 2; k <= 6; k++) begin : g_scalar_gate
+    lpl_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | scalar_write[k]),
+      .test_enable (scan_en),
+      .gated_clk   (scalar_clk[k])
+    );
+  end
+
+  always_ff @(posedge scalar_clk[2]) begin
+    if (rst) begin
       zone_w <= 8'd15;
       zone_h <= 10'd135;
+    end else begin
+      zone_w <= access_wdata[10:3];
+      zone_h <= access_wdata[25:16];
+    end
+  end
+
+  always_ff @(posedge scalar_clk[3]) begin
+    if (rst) begin
       hstep <= 12'd34;
       vstep <= 12'd30;
+    end else begin
+      hstep <= access_wdata[11:0];
+      vstep <= access_wdata[27:16];
+    end
+  end
+
+  always_ff @(posedge scalar_clk[4]) begin
+    if (rst) begin
       load_shift <= 4'd6;
       avg_shift <= 4'd12;
-      global_limit <= 32'hFFFF_FFFF;
-      step <= 12'h0FF;
     end else begin
-      if (scalar_write[0])
-        enable <= access_wdata[0];
-      if (scalar_write[2]) begin
-        zone_w <= access_wdata[10:3];
-        zone_h <= access_wdata[25:16];
-      end
-      if (scalar_write[3]) begin
-        hstep <= access_wdata[11:0];
-        vstep <= access_wdata[27:16];
-      end
-      if (scalar_write[4]) begin
-        load_shift <= access_wdata[3:0];
-        avg_shift <= access_wdata[11:8];
-      end
-      if (scalar_write[5])
-        global_limit <= access_wdata;
-      if (scalar_write[6])
-        step <= access_wdata[11:0];
+      load_shift <= access_wdata[3:0];
+      avg_shift <= access_wdata[11:8];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
+  always_ff @(posedge scalar_clk[5]) begin
+    if (rst)
+      global_limit <= 32'hFFFF_FFFF;
+    else
+      global_limit <= access_wdata;
+  end
+
+  always_ff @(posedge scalar_clk[6]) begin
+    if (rst)
+      step <= 12'h0FF;
+    else
+      step <= access_wdata[11:0];
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_rail
+    logic limit_clk;
+    logic map_clk;
+
+    lpl_clock_gate u_limit_gate (
+      .clk         (clk),
+      .enable      (rst | rail_limit_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (limit_clk)
+    );
+
+    always_ff @(posedge limit_clk) begin
       if (rst)
         rail_limit[i] <= 32'hFFFF_FFFF;
-      else if (rail_limit_write[i])
+      else
         rail_limit[i] <= access_wdata;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
+    lpl_clock_gate u_map_gate (
+      .clk         (clk),
+      .enable      (rst | rail_map_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk)
+    );
+
+    always_ff @(posedge map_clk) begin
       for (int j = 0; j < 8; j++) begin
         if (rst)
           rail_map[i][3*j +: 3] <= 3'(i);
-        else if (rail_map_write[i])
+        else
           rail_map[i][3*j +: 3] <= access_wdata[4*j +: 3];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
+  for (genvar i = 0; i < 32; i++) begin : g_curve
+    logic curve_clk;
+
+    lpl_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | curve_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (curve_clk)
+    );
+
+    always_ff @(posedge curve_clk) begin
       if (rst)
         curve[i] <= {3'd0, 12'h800};
-      else if (curve_write[i])
+      else
         curve[i] <= {access_wdata[18:16], access_wdata[11:0]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 33; i++) begin
+  for (genvar i = 0; i < 33; i++) begin : g_r2g
+    logic r2g_clk;
+
+    lpl_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | r2g_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (r2g_clk)
+    );
+
+    always_ff @(posedge r2g_clk) begin
       if (rst)
         r2g[i] <= (i == 32) ? 12'hFFF : 12'(128 * i);
-      else if (r2g_write[i])
+      else
         r2g[i] <= access_wdata[11:0];
     end
   end
@@ -256,26 +336,50 @@ module lpl_regs #(
   // The active copies have no reset of their own. They load the pending
   // copies throughout a core reset, which holds the pending copies at their
   // reset values from its first cycle, and so halves the reset fan-out.
-  always_ff @(posedge clk) begin
-    if (rst || commit) begin
-      cfg_enable <= enable;
-      cfg_zone_w <= {zone_w, 3'd0};
-      cfg_zone_h <= zone_h;
-      cfg_hstep <= hstep;
-      cfg_vstep <= vstep;
-      cfg_load_shift <= load_shift;
-      cfg_avg_shift <= avg_shift;
-      cfg_global_limit <= global_limit;
-      cfg_step <= step;
-      for (int i = 0; i < 8; i++) begin
-        cfg_rail_limit[32*i +: 32] <= rail_limit[i];
-        cfg_rail_map[24*i +: 24] <= rail_map[i];
-      end
-      for (int i = 0; i < 32; i++)
-        cfg_curve[15*i +: 15] <= curve[i];
-      for (int i = 0; i < 33; i++)
-        cfg_r2g[12*i +: 12] <= r2g[i];
-    end
+  logic active_enable;
+  logic [4:0] active_clk;
+
+  assign active_enable = rst | commit;
+
+  for (genvar g = 0; g < 5; g++) begin : g_active_gate
+    lpl_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (active_enable),
+      .test_enable (scan_en),
+      .gated_clk   (active_clk[g])
+    );
+  end
+
+  always_ff @(posedge active_clk[0]) begin
+    cfg_enable <= enable;
+    cfg_zone_w <= {zone_w, 3'd0};
+    cfg_zone_h <= zone_h;
+    cfg_hstep <= hstep;
+    cfg_vstep <= vstep;
+    cfg_load_shift <= load_shift;
+    cfg_avg_shift <= avg_shift;
+    cfg_global_limit <= global_limit;
+    cfg_step <= step;
+  end
+
+  always_ff @(posedge active_clk[1]) begin
+    for (int i = 0; i < 8; i++)
+      cfg_rail_limit[32*i +: 32] <= rail_limit[i];
+  end
+
+  always_ff @(posedge active_clk[2]) begin
+    for (int i = 0; i < 8; i++)
+      cfg_rail_map[24*i +: 24] <= rail_map[i];
+  end
+
+  always_ff @(posedge active_clk[3]) begin
+    for (int i = 0; i < 32; i++)
+      cfg_curve[15*i +: 15] <= curve[i];
+  end
+
+  always_ff @(posedge active_clk[4]) begin
+    for (int i = 0; i < 33; i++)
+      cfg_r2g[12*i +: 12] <= r2g[i];
   end
 
   // gamma tables in the estimator
@@ -324,11 +428,18 @@ module lpl_regs #(
   end
 
   // the gamma read is taken as it leaves the estimator
-  always_ff @(posedge clk) begin
-    if (access_valid) begin
-      settings_read <= ({32{low_hit}} & low_read) | ({32{r2g_hit}} & {20'd0, r2g_read});
-      gamma_read <= gamma_rd_data;
-    end
+  logic read_clk;
+
+  lpl_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    settings_read <= ({32{low_hit}} & low_read) | ({32{r2g_hit}} & {20'd0, r2g_read});
+    gamma_read <= gamma_rd_data;
   end
 
   assign read_data = settings_read | ({32{gamma_hit}} & gamma_read);
@@ -343,9 +454,16 @@ module lpl_regs #(
       ack_toggle <= !ack_toggle;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid)
-      resp_word <= read_data;
-  end
+  logic response_clk;
+
+  lpl_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk)
+    resp_word <= read_data;
 
 endmodule
