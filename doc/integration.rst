@@ -11,7 +11,8 @@ Views
 
 ``make handoff`` writes the views into ``build/lpl/handoff/`` from the final
 database of the ECO stage, and ``scripts/check_handoff.py`` checks them (the
-abstract against the die and the ports, each Liberty view read back).
+abstract against the die and the ports, each Liberty view read back, each
+mode's constraints against their source).
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +38,12 @@ abstract against the die and the ports, each Liberty view read back).
    * - constraints
      - ``lpl.sdc``
      - the functional constraints without the driving cell
+   * - shift timing
+     - ``lpl_shift_ss.lib``, ``lpl_shift_tt.lib``, ``lpl_shift_ff.lib``
+     - one session per corner, scan shift mode
+   * - shift constraints
+     - ``lpl_shift.sdc``
+     - the shift constraints without the driving cell
 
 The timing views are written without the port's driving cell, which would
 otherwise be counted into every arc, and their delay arcs carry no derate:
@@ -186,3 +193,62 @@ and the 85 fabric-domain flops (chain 15); every stage inverts, since the
 scan flops have only an inverted output. ``scan_mode`` at 1 also routes both
 reset ports straight to the registers. The scan outputs are held at 0 while
 ``scan_mode`` is 0.
+
+Timing scan shift
+-----------------
+
+The chip times scan shift with the abstract, netlist and parasitics of the
+functional mode, the shift timing views and ``lpl_shift.sdc``. ``make
+handoff`` writes the shift views and constraints from the final layout as it
+writes the functional ones: each corner in a session of its own, the
+constraints read over the extracted layout with propagated clocks and without
+the port driving cell, the constraints written at SS and the arcs without
+derate. The functional views cannot stand in for the shift views, because
+they hold ``scan_out`` at 0 and carry no arc on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+   * - ``core_clk``
+     - 740.7 ps
+     - 10 ns
+   * - ``hclk``
+     - 5 ns
+     - 10 ns
+
+``scan_mode`` is held at 1 by case analysis, which also routes both resets
+past their synchronizers. ``scan_en`` is not held. It is timed as an input
+of ``core_clk``, so that its change between shift and capture reaches every
+scan flop within the budget. Every port but the clocks has 2,500 ps of the
+period outside the block and a minimum delay of 0, counted from the mean
+clock arrival at the registers of its clock, which the written constraints
+name as a reference register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay outside the block
+   * - ``scan_in[14:0]``, ``scan_en``, ``scan_mode``
+     - ``core_clk``
+     - input, 0 to 2,500 ps
+   * - ``scan_out[14:0]``
+     - ``core_clk``
+     - output, 0 to 2,500 ps
+   * - ``scan_in[15]``
+     - ``hclk``
+     - input, 0 to 2,500 ps
+   * - ``scan_out[15]``
+     - ``hclk``
+     - output, 0 to 2,500 ps
+
+Setup has over 7 ns of slack on every chain port at every corner. Hold is
+tight at the chain inputs: without a port driver the hold slack from
+``scan_in[8]`` into the first flop of chain 8 is +17.0 ps at SS, +9.2 ps at
+TT and -0.04 ps at FF (the hand-off sessions of r17). The chip's own driver
+and wire add delay to that path, and the chip level must check hold at the
+scan inputs with them in place.

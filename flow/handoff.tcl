@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] backend_settings.tcl]
 
 set corner $::env(HANDOFF_CORNER)
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
 set views_sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "constraints/lpl_views.sdc"}]
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$results/handoff"}]
 file mkdir $handoff_dir
@@ -12,39 +13,57 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach file [corner_libraries $corner] { read_liberty $file }
 read_db $results/6_final.odb
 
-# abstract
+# abstract and parasitics
 # The abstract is the same at every corner and is written from the slow session, before
-# extraction drops the router's patches.
-if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+# extraction drops the router's patches. The shift sessions run after the functional ones
+# and read the same parasitics back.
+if {$mode eq "func"} {
+    if {$corner eq "ss"} {
+        write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $handoff_dir/${design}_$corner.spef
 }
-
-# parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff_dir/${design}_$corner.spef
 read_spef $handoff_dir/${design}_$corner.spef
 
 # constraints
+# The port drivers are skipped in every mode, as constraints/lpl_views.sdc does for the
+# functional one, because write_timing_model would count them into every arc.
 set ::clock_tree_built 1
+rename set_driving_cell mode_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $views_sdc
+rename set_driving_cell {}
+rename mode_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 # port paths of the flat layout
-set report $reports/handoff_$corner.rpt
-tee -file $report -quiet [list report_checks -path_delay max -from [get_ports vi_data*] -format full_clock_expanded]
-tee -file $report -append -quiet [list report_checks -path_delay min -from [get_ports vi_data*] -format full_clock_expanded]
-tee -file $report -append -quiet [list report_checks -path_delay max -to [get_ports vo_data*] -format full_clock_expanded]
-tee -file $report -append -quiet [list report_checks -path_delay min -to [get_ports vo_data*] -format full_clock_expanded]
+# The shift views are judged on the scan chain ports, the functional ones on the video ports.
+if {$mode eq "func"} {
+    set report $reports/handoff_$corner.rpt
+    set inputs [get_ports vi_data*]
+    set outputs [get_ports vo_data*]
+    set suffix ""
+} else {
+    set report $reports/handoff_${mode}_$corner.rpt
+    set inputs [get_ports scan_in*]
+    set outputs [get_ports scan_out*]
+    set suffix _$mode
+}
+tee -file $report -quiet [list report_checks -path_delay max -from $inputs -format full_clock_expanded]
+tee -file $report -append -quiet [list report_checks -path_delay min -from $inputs -format full_clock_expanded]
+tee -file $report -append -quiet [list report_checks -path_delay max -to $outputs -format full_clock_expanded]
+tee -file $report -append -quiet [list report_checks -path_delay min -to $outputs -format full_clock_expanded]
 
 # clock arrival without the port's driving cell, for the chip's clock budget
 tee -file $report -append -quiet [list report_clock_latency]
 
 if {$corner eq "ss"} {
-    write_sdc $handoff_dir/$design.sdc
+    write_sdc $handoff_dir/$design$suffix.sdc
 }
 
 # timing view
 # The chip level applies its own on-chip variation, so the view's arcs carry
 # no derate.
 unset_timing_derate
-write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}${suffix}_$corner $handoff_dir/${design}${suffix}_$corner.lib

@@ -6,12 +6,19 @@ import shlex
 import subprocess
 import sys
 
-PORT_LINE = re.compile(r"^\s*(input|output|inout)\b(?P<rest>.*)$")
+PORT_LINE = re.compile(r"^\s*(?P<direction>input|output|inout)\b(?P<rest>.*)$")
 RANGE = re.compile(r"\[(\d+):(\d+)\]")
+SOURCE_PERIOD = re.compile(r"^\s*set\s+(\w+)_period\s+(\S+)\s*$")
+SOURCE_CASE = re.compile(r"^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\s}\]]+)\}?\]\s*$")
+CLOCK = re.compile(r"^create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)\s")
+PROPAGATED = re.compile(r"^set_propagated_clock\s+\[get_clocks\s+\{([^}]+)\}\]")
+CASE = re.compile(r"^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{([^}]+)\}\]\s*$")
+PORT_DELAY = re.compile(r"^set_(input|output)_delay\s.*\[get_ports\s+\{([^}]+)\}\]\s*$")
+LIBERTY_PIN = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{')
 
 
 def port_bits(path, design):
-    bits = []
+    bits = {}
     inside = False
     with open(path) as handle:
         for line in handle:
@@ -27,10 +34,11 @@ def port_bits(path, design):
             name = words[-1].rstrip(",;")
             width = RANGE.search(match["rest"])
             if not width:
-                bits.append(name)
+                bits[name] = match["direction"]
                 continue
             first, second = int(width[1]), int(width[2])
-            bits.extend(f"{name}[{bit}]" for bit in range(min(first, second), max(first, second) + 1))
+            for bit in range(min(first, second), max(first, second) + 1):
+                bits[f"{name}[{bit}]"] = match["direction"]
     raise ValueError(f"no port list of module {design} in {path}")
 
 
@@ -93,6 +101,125 @@ def read_back(sta, library, design, bits, log):
     return passed, f"{errors} errors, {warnings} warnings, {summary}"
 
 
+def source_constraints(path):
+    periods = {}
+    cases = {}
+    with open(path) as handle:
+        for line in handle:
+            match = SOURCE_PERIOD.match(line)
+            if match:
+                periods[match[1]] = float(match[2])
+            match = SOURCE_CASE.match(line)
+            if match:
+                cases[match[2]] = match[1]
+    if not periods:
+        raise ValueError(f"{path}: no clock period")
+    return periods, cases
+
+
+# A line that write_sdc wraps ends in a backslash and goes on in the next.
+def written_lines(path):
+    lines = []
+    pending = ""
+    with open(path) as handle:
+        for line in handle:
+            line = pending + line.strip()
+            if line.endswith("\\"):
+                pending = line[:-1] + " "
+                continue
+            pending = ""
+            if line and not line.startswith("#"):
+                lines.append(line)
+    return lines
+
+
+def check_constraints(path, source, bits):
+    periods, cases = source_constraints(source)
+    clocks = {}
+    propagated = set()
+    written_cases = {}
+    delays = {"input": {}, "output": {}}
+    drivers = 0
+    for line in written_lines(path):
+        words = line.split()
+        if words[0] == "set_driving_cell":
+            drivers += 1
+        elif words[0] == "create_clock":
+            match = CLOCK.match(line)
+            if not match:
+                raise ValueError(f"{path}: unparsed clock: {line}")
+            clocks[match[1]] = float(match[2])
+        elif words[0] == "set_propagated_clock":
+            match = PROPAGATED.match(line)
+            if not match:
+                raise ValueError(f"{path}: unparsed propagated clock: {line}")
+            propagated.update(match[1].split())
+        elif words[0] == "set_case_analysis":
+            match = CASE.match(line)
+            if not match:
+                raise ValueError(f"{path}: unparsed case analysis: {line}")
+            for port in match[2].split():
+                written_cases[port] = match[1]
+        elif words[0] in ("set_input_delay", "set_output_delay"):
+            match = PORT_DELAY.match(line)
+            if not match:
+                raise ValueError(f"{path}: unparsed port delay: {line}")
+            sides = [side for side in ("min", "max") if f"-{side}" in words] or ["min", "max"]
+            for port in match[2].split():
+                delays[match[1]].setdefault(port, set()).update(sides)
+
+    problems = []
+    for clock, period in sorted(periods.items()):
+        if clock not in clocks:
+            problems.append(f"no clock {clock}")
+        elif abs(clocks[clock] - period) > 0.001:
+            problems.append(f"{clock} at {clocks[clock]:g}, source {period:g}")
+        if clock not in propagated:
+            problems.append(f"{clock} not propagated")
+    problems.extend(f"clock {clock} not in the source" for clock in sorted(set(clocks) - set(periods)))
+    if written_cases != cases:
+        problems.append(f"case analysis {written_cases}, source {cases}")
+    if drivers:
+        problems.append(f"{drivers} set_driving_cell lines")
+    unbounded = {"input": [], "output": []}
+    for bit, direction in bits.items():
+        if direction in unbounded and bit not in clocks and delays[direction].get(bit) != {"min", "max"}:
+            unbounded[direction].append(bit)
+    for direction, missing in unbounded.items():
+        if missing:
+            problems.append(f"{len(missing)} {direction} bits without both delays, such as {missing[0]}")
+
+    clock_text = ", ".join(f"{clock} {period:g}" for clock, period in sorted(clocks.items()))
+    case_text = ", ".join(f"{port}={value}" for port, value in sorted(written_cases.items())) or "none"
+    summary = (f"clocks {clock_text or 'none'}, propagated {len(propagated)}; case analysis {case_text}; "
+               f"{len(unbounded['input'])} input and {len(unbounded['output'])} output bits without both delays; "
+               f"{drivers} driving cells")
+    return problems, summary
+
+
+# Output bits of a Liberty view without a timing arc. An output that the mode holds
+# constant is marked with same_signal and has none.
+def untimed_outputs(path, bits):
+    untimed = []
+    depth = 0
+    pin = None
+    with open(path) as handle:
+        for line in handle:
+            match = LIBERTY_PIN.match(line)
+            if match and bits.get(match[1]) == "output":
+                pin, pin_depth, timed = match[1], depth, False
+            elif pin is not None and "related_pin" in line:
+                timed = True
+            depth += line.count("{") - line.count("}")
+            if pin is not None and depth <= pin_depth:
+                if not timed:
+                    untimed.append(pin)
+                pin = None
+    if depth != 0:
+        raise ValueError(f"{path}: unbalanced braces")
+    return untimed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
@@ -100,6 +227,10 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="final DEF, for the die size")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--mode", action="append", default=[], metavar="NAME=SDC",
+                        help="a mode and its source constraints; func writes lpl.sdc, another lpl_NAME.sdc")
+    parser.add_argument("--timed", action="append", default=[], metavar="NAME=PORT",
+                        help="output port whose bits the mode's Liberty views must time")
     parser.add_argument("--sta", required=True, help="command that runs a timing script given as its last argument")
     parser.add_argument("--logs", required=True)
     parser.add_argument("--report", required=True)
@@ -133,16 +264,43 @@ def main():
     if size is None or any(abs(a - b) > 0.0005 for a, b in zip(size, die)) or missing or len(supplies) != 2:
         failed = True
 
+    modes = dict(mode.split("=", 1) for mode in args.mode) or {"func": None}
+    timed = {}
+    for entry in args.timed:
+        mode, port = entry.split("=", 1)
+        timed.setdefault(mode, []).append(port)
     os.makedirs(args.logs, exist_ok=True)
-    for corner in args.corners:
-        library = os.path.join(args.views, f"{args.design}_{corner}.lib")
-        log = os.path.join(args.logs, f"6_handoff_read_{corner}.log")
-        try:
-            passed, summary = read_back(args.sta, library, args.design, bits, log)
-        except (OSError, subprocess.TimeoutExpired) as error:
-            passed, summary = False, f"not read back: {error}"
-        lines.append(f"{library}: {summary}")
-        failed = failed or not passed
+    for mode, source in modes.items():
+        suffix = "" if mode == "func" else f"_{mode}"
+        if source is not None:
+            constraints = os.path.join(args.views, f"{args.design}{suffix}.sdc")
+            try:
+                problems, summary = check_constraints(constraints, source, bits)
+            except (OSError, ValueError) as error:
+                problems, summary = [str(error)], "not read"
+            lines.append(f"{constraints}: {summary}")
+            lines.extend(f"{constraints}: {problem}" for problem in problems)
+            failed = failed or bool(problems)
+
+        for corner in args.corners:
+            library = os.path.join(args.views, f"{args.design}{suffix}_{corner}.lib")
+            log = os.path.join(args.logs, f"6_handoff_read{suffix}_{corner}.log")
+            try:
+                passed, summary = read_back(args.sta, library, args.design, bits, log)
+            except (OSError, subprocess.TimeoutExpired) as error:
+                passed, summary = False, f"not read back: {error}"
+            lines.append(f"{library}: {summary}")
+            failed = failed or not passed
+            ports = timed.get(mode, [])
+            if not ports:
+                continue
+            try:
+                untimed = [bit for bit in untimed_outputs(library, bits) if bit.split("[")[0] in ports]
+            except (OSError, ValueError) as error:
+                untimed = [f"not read ({error})"]
+            lines.append(f"{library}: {len(untimed)} bits of {', '.join(ports)} without a timing arc"
+                         + (f", such as {untimed[0]}" if untimed else ""))
+            failed = failed or bool(untimed)
 
     for line in lines:
         print(line)
