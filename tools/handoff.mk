@@ -6,6 +6,7 @@ HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_REPORT ?= $(BUILD_DIR)/reports/handoff.rpt
 HANDOFF_LOG_DIR ?= $(BUILD_DIR)/logs
 HANDOFF_SDC := constraints/lpl_views.sdc
+HANDOFF_SHIFT_SDC := constraints/lpl_shift.sdc
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_THREADS := 4
 
@@ -28,9 +29,13 @@ HANDOFF_HASH := $(call content_hash,$(HANDOFF_INPUTS),$(HANDOFF_SETTINGS))
 
 # checks of the views
 # The abstract must match the die and carry every port bit and both supplies on M9. Each
-# Liberty view must read back into sta without an error or a warning and name every port bit.
+# Liberty view must read back into sta without an error or a warning and name every port bit,
+# and each shift view must time every scan output. The constraints of each mode must carry
+# both clocks at their source's periods, propagated, its case analysis, both delays on every
+# port bit and no port driver.
 check_handoff = python3 scripts/check_handoff.py --design $(DESIGN) --rtl rtl/$(DESIGN).sv \
   --def $(BUILD_DIR)/6_final.def --views $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) \
+  --mode func=constraints/lpl_func.sdc --mode shift=$(HANDOFF_SHIFT_SDC) --timed shift=scan_out \
   --sta "$(STA) -no_init -no_splash -exit" --logs $(HANDOFF_LOG_DIR) --report $(HANDOFF_REPORT)
 
 .PHONY: handoff handoff-check
@@ -48,6 +53,14 @@ $(HANDOFF_REPORT): $(BUILD_DIR)/stamps/handoff.$(HANDOFF_HASH) | $(BUILD_DIR)/6_
 	    $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff.tcl > $$log 2>&1 \
 	    || { tail -20 $$log; exit 1; }; \
 	  echo "6_handoff_$$corner: $$(cat $$time)"; \
+	done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  log=$(BUILD_DIR)/logs/6_handoff_shift_$$corner.log; time=$(BUILD_DIR)/reports/6_handoff_shift_$${corner}_time.txt; \
+	  HANDOFF_MODE=shift HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_SHIFT_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
+	    LAYOUT_BUILD_DIR=$(BUILD_DIR) /usr/bin/time -f '%e s, %M kB peak' -o $$time \
+	    $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  echo "6_handoff_shift_$$corner: $$(cat $$time)"; \
 	done
 	$(check_handoff)
 
