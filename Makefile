@@ -65,3 +65,5 @@ signoff: gds picture final handoff check-floorplan scan-sim xprop-sim bench-para
 	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \
 	  --rail-loop $(BUILD_DIR)/reports/6_final.rpt
 	signoff run $(SIGNOFF_CONFIG) --release
+	python3 scripts/clock_share.py --activity $(SIGNOFF_OUT)/$(DESIGN)/activity/activity.tcl \
+	  --instances $(SIGNOFF_OUT)/$(DESIGN)/power/instances.tsv --output $(BUILD_DIR)/reports/clock_share.rpt
