@@ -53,6 +53,7 @@ ci-flow: eco check-floorplan equiv-final
 	  --rail-loop $(BUILD_DIR)/reports/6_final.rpt
 -include tools/checks.mk
 -include tools/handoff.mk
+-include tools/census.mk
 
 # sign-off
 # The whole flow to GDS and the hand-off views, the project's own checks of the targets that
