@@ -33,11 +33,18 @@ proc read_design {database} {
 }
 
 # The shift mode is timed beside the functional one so that hold is repaired
-# on the scan paths, which the functional mode disables.
+# on the scan paths, which the functional mode disables. Its scenes must stand
+# before its constraints are read, and are made once a session: scenes made
+# after the constraints time them as the functional mode, and a second set
+# beside the first is timed too.
 proc read_modes {} {
     read_sdc -mode func $::func_sdc
+    if {![info exists ::shift_scenes]} {
+        set_mode shift
+        foreach corner {ss ff} { define_scene shift_$corner -mode shift -liberty [corner_libraries $corner] }
+        set ::shift_scenes {shift_ss shift_ff}
+    }
     read_sdc -mode shift $::shift_sdc
-    foreach corner {ss ff} { define_scene shift_$corner -mode shift -liberty [corner_libraries $corner] }
     set_mode func
 }
 set func_scenes {ss tt ff}
@@ -57,14 +64,30 @@ set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 set clock_max_skew 40
 set clock_balance_tolerance 12
 set clock_pins_per_net 3
-set clock_ps_per_um 1.0
-set clock_sram_cell BUFx12f_ASAP7_75t_L
-set sram_buffer_delay 20
-set sram_clock_advance 20
+set clock_ps_per_um 0.25
+set sram_gate_cell ICGx4_ASAP7_75t_L
+set sram_gate_delay 70
+set sram_clock_advance 30
+set sram_gate_candidates 6
 
 # repair
 set repair_setup_margin 10
-set repair_hold_margin 15
+
+# Each stage repairs only the ends that miss what its parasitics can tell, with
+# no padding of ends that meet. The ECO stage, on the extracted layout, keeps
+# the 5 ps by which its figures ran ahead of the sign-off's at worst (r17).
+# The kit's delay cells, barred from synthesis and setup repair, serve hold
+# repair alone.
+set hold_margin_cts 0
+set hold_margin_route 0
+set hold_margin_eco 5
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+proc repair_hold {margin} {
+    unset_dont_use $::hold_delay_cells
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+    set_dont_use $::hold_delay_cells
+}
 
 # routing
 # Signal wires start on M2 and M1 keeps the cells' own pins. Router patches on M1 at

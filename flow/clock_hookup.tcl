@@ -65,3 +65,52 @@ proc move_pin {pin net} {
     connect_pin $net $pin
     dict incr ::added_pins $net
 }
+
+# Each SRAM's clock gate tries the tree nets that come nearest in time, all
+# gates at once, one candidate a round, and keeps the one that its SRAM's
+# clock pin measured closest to the aim. A far net brings wire delay that the
+# ranking cannot see, so the choice rests on the measured latency.
+proc aim_gates {gates root target candidates} {
+    estimate_parasitics -placement
+    set timing [net_timing [buffer_tree $root]]
+    set choices {}
+    dict for {pin gate} $gates {
+        set clock_pin [get_pins $gate/CLK]
+        set gate_delay [expr {[clock_latency $::core_clock_port [get_pins $pin] ss] - [clock_latency $::core_clock_port $clock_pin ss]}]
+        set required [expr {$target - $gate_delay}]
+        lassign [location $clock_pin] pin_x pin_y
+        set ranked {}
+        dict for {net place} $timing {
+            lassign $place arrival x y
+            lappend ranked [list [expr {abs($arrival - $required) + (abs($x - $pin_x) + abs($y - $pin_y)) * $::clock_ps_per_um}] $net]
+        }
+        set current [get_full_name [get_nets -of_objects $clock_pin]]
+        set nets [list $current]
+        foreach entry [lsort -real -index 0 $ranked] {
+            if {[llength $nets] > $candidates} break
+            if {[lindex $entry 1] ni $nets} { lappend nets [lindex $entry 1] }
+        }
+        dict set choices $pin $nets
+    }
+    set best {}
+    for {set round 0} {$round <= $candidates} {incr round} {
+        dict for {pin gate} $gates {
+            set nets [dict get $choices $pin]
+            if {$round < [llength $nets]} { move_pin $gate/CLK [lindex $nets $round] }
+        }
+        estimate_parasitics -placement
+        dict for {pin gate} $gates {
+            set error [expr {[clock_latency $::core_clock_port [get_pins $pin] ss] - $target}]
+            set net [get_full_name [get_nets -of_objects [get_pins $gate/CLK]]]
+            if {![dict exists $best $pin] || abs($error) < abs([lindex [dict get $best $pin] 0])} {
+                dict set best $pin [list $error $net]
+            }
+        }
+    }
+    dict for {pin gate} $gates {
+        lassign [dict get $best $pin] error net
+        move_pin $gate/CLK $net
+        puts [format "macro clock %s %+.1f ps from the aim, behind %s on %s" $pin $error $gate $net]
+    }
+    estimate_parasitics -placement
+}

@@ -10,18 +10,23 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 
-# macro clock pins off the tree
-# The SRAMs are clocked sram_clock_advance ahead of the registers, which the
-# tree builder would not aim at. They are hung on the register tree once it
-# stands.
-set macro_clock_pins {}
+# SRAM clock gates off the tree
+# Each SRAM is clocked through a gate of its own, sram_clock_advance ahead of
+# the registers, which the tree builder would not aim at. The gates are taken
+# off the clock before the tree is built and hung on it once it stands.
+set sram_gates {}
 foreach pin [all_registers -clock_pins] {
     if {![is_hard_macro [get_property $pin instance]]} continue
-    set net [get_nets -of_objects $pin]
-    lappend macro_clock_pins [list [get_full_name $pin] [get_full_name $net]]
-    disconnect_pin [get_full_name $net] [get_full_name $pin]
+    set gate [get_property [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]
+    if {![get_property $gate is_clock_gate]} {
+        error "SRAM clock pin [get_full_name $pin] is not driven by a clock gate"
+    }
+    set gate_name [get_full_name $gate]
+    set clock_net [get_full_name [get_nets -of_objects [get_pins $gate_name/CLK]]]
+    disconnect_pin $clock_net $gate_name/CLK
+    dict set sram_gates [get_full_name $pin] $gate_name
 }
-puts "macro clock pins: [llength $macro_clock_pins]"
+puts "SRAM clock gates: [dict size $sram_gates]"
 set root_net [get_full_name [get_nets -of_objects [get_ports $core_clock_port]]]
 
 # tree
@@ -37,43 +42,26 @@ estimate_parasitics -placement
 
 set added_pins {}
 
-# SRAM clock pins, each behind a buffer of its own
-# An SRAM clocked sram_clock_advance before the register mean serves the
-# 50 ps hold of its inputs and its 218 ps read.
+# SRAM clock gates on the tree
+# The gate stands at its SRAM's clock pin, in the size that drives the pin
+# within the clock slew limit.
 set latencies [dict values [register_latencies $core_clock_port ss]]
 set sram_target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $sram_clock_advance}]
 set main_timing [net_timing [buffer_tree $root_net]]
-set sram_buffers {}
-foreach entry $macro_clock_pins {
-    lassign $entry pin_name old_net
-    set macro [get_full_name [get_property [get_pins $pin_name] instance]]
-    set buffer [string map {. _ [ _ ] _} $macro]_clock
+dict for {pin_name gate} $sram_gates {
+    replace_cell $gate $sram_gate_cell
     lassign [location [get_pins $pin_name]] x y
-    place_inst -name $buffer -cell $clock_sram_cell -location [list $x $y] -status PLACED
-    make_net ${buffer}_net
-    connect_pin ${buffer}_net $buffer/Y
-    connect_pin ${buffer}_net $pin_name
-    set net [nearest_in_time $main_timing [get_pins $pin_name] [expr {$sram_target - $sram_buffer_delay}]]
-    connect_pin $net $buffer/A
+    place_inst -name $gate -location [list $x $y] -status PLACED
+    set net [nearest_in_time $main_timing [get_pins $pin_name] [expr {$sram_target - $sram_gate_delay}]]
+    connect_pin $net $gate/CLK
     dict incr added_pins $net
-    dict set sram_buffers $pin_name $buffer
 }
 detailed_placement
-estimate_parasitics -placement
-set main_timing [net_timing [buffer_tree $root_net]]
-dict for {pin_name buffer} $sram_buffers {
-    set error [expr {[clock_latency $core_clock_port [get_pins $pin_name] ss] - $sram_target}]
-    set input [get_full_name [get_nets -of_objects [get_pins $buffer/A]]]
-    if {abs($error) > $clock_balance_tolerance} {
-        set required [expr {[lindex [dict get $main_timing $input] 0] - $error}]
-        move_pin $buffer/A [nearest_in_time $main_timing [get_pins $buffer/A] $required]
-    }
-    puts "macro clock $pin_name behind $buffer on [get_full_name [get_nets -of_objects [get_pins $buffer/A]]]"
-}
-estimate_parasitics -placement
 
-# the SRAM buffers stay as built
-foreach name [dict values $sram_buffers] { set_dont_touch [get_cells $name] }
+aim_gates $sram_gates $root_net $sram_target $sram_gate_candidates
+
+# the SRAM gates stay as built
+foreach name [dict values $sram_gates] { set_dont_touch [get_cells $name] }
 
 # constraints against the built tree
 set ::clock_tree_built 1
@@ -90,7 +78,7 @@ report_macro_clocks $core_clock_port {ss ff}
 # repair
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_hold $hold_margin_cts
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -106,8 +106,8 @@ set nets_before [net_states]
 global_route -start_incremental
 
 # SRAM clocks aimed again
-# The clock tree stage hung each SRAM's buffer on the tree by placement
-# parasitics. On the extracted layout a buffer whose SRAM misses its aim,
+# The clock tree stage hung each SRAM's clock gate on the tree by placement
+# parasitics. On the extracted layout a gate whose SRAM misses its aim,
 # sram_clock_advance ahead of the register mean at SS, by more than
 # clock_balance_tolerance moves to the tree net that comes nearest. The nets
 # that it leaves and joins are routed again below.
@@ -119,18 +119,18 @@ set added_pins {}
 report_line [format "SRAM clock aim at SS: %.1f ps" $sram_target]
 foreach pin [all_registers -rise_clock $core_clock_port -clock_pins] {
     if {![is_hard_macro [get_property $pin instance]]} continue
-    set buffer [get_property [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]
-    set buffer_name [get_full_name $buffer]
+    set gate [get_property [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]
+    set gate_name [get_full_name $gate]
     set error [expr {[clock_latency $core_clock_port $pin ss] - $sram_target}]
-    set input [get_full_name [get_nets -of_objects [get_pins $buffer_name/A]]]
+    set input [get_full_name [get_nets -of_objects [get_pins $gate_name/CLK]]]
     if {abs($error) > $clock_balance_tolerance && [dict exists $main_timing $input]} {
         set required [expr {[lindex [dict get $main_timing $input] 0] - $error}]
-        unset_dont_touch $buffer
-        move_pin $buffer_name/A [nearest_in_time $main_timing [get_pins $buffer_name/A] $required]
-        set_dont_touch $buffer
+        unset_dont_touch $gate
+        move_pin $gate_name/CLK [nearest_in_time $main_timing [get_pins $gate_name/CLK] $required]
+        set_dont_touch $gate
     }
-    report_line [format "  %s %+.1f ps from the aim, buffer on %s" [get_full_name $pin] $error \
-        [get_full_name [get_nets -of_objects [get_pins $buffer_name/A]]]]
+    report_line [format "  %s %+.1f ps from the aim, gate on %s" [get_full_name $pin] $error \
+        [get_full_name [get_nets -of_objects [get_pins $gate_name/CLK]]]]
 }
 
 # change list, then repair
@@ -142,8 +142,10 @@ if {$changes ne ""} {
     source $changes
 }
 repair_design
-repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
+# Only the paths that miss are changed here. Sizing every cell for slack, as
+# the clock tree stage does, would speed up paths that met and buy hold cells.
+repair_timing -setup -setup_margin $repair_setup_margin -few_cells
+repair_hold $hold_margin_eco
 
 # legalize the new and changed cells alone
 set changed {}

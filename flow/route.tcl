@@ -30,8 +30,10 @@ set global_route_time [expr {[clock seconds] - $started}]
 estimate_parasitics -global_routing
 report_slacks [concat $func_scenes shift_ss shift_ff]
 global_route -start_incremental
-repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
+# Only the paths that miss are changed here. Sizing every cell for slack, as
+# the clock tree stage does, would speed up paths that met and buy hold cells.
+repair_timing -setup -setup_margin $repair_setup_margin -few_cells
+repair_hold $hold_margin_route
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $reports/5_congestion.rpt} message]} {
     puts "global route after repair stopped: $message"

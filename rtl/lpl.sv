@@ -333,6 +333,7 @@ module lpl #(
   lpl_rate u_rate (
     .clk            (core_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .frame_start    (frame_start),
     .cfg_step       (cfg_step),
     .seq_running    (seq_running),

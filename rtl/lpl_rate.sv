@@ -1,6 +1,7 @@
 module lpl_rate (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        frame_start,
   input  logic [11:0] cfg_step,
   input  logic        seq_running,
@@ -257,12 +258,13 @@ module lpl_rate (
     end
 
     lpl_sram_256x64 u_bank (
-      .clk   (clk),
-      .ce    (bank_ce[b]),
-      .we    (bank_we[b]),
-      .addr  (bank_addr[b]),
-      .wdata (bank_wdata[b]),
-      .rdata (bank_rdata[b])
+      .clk         (clk),
+      .ce          (bank_ce[b]),
+      .test_enable (scan_en),
+      .we          (bank_we[b]),
+      .addr        (bank_addr[b]),
+      .wdata       (bank_wdata[b]),
+      .rdata       (bank_rdata[b])
     );
   end
 

@@ -329,12 +329,13 @@ module lpl_zone_acc (
     assign addr = write_here ? write_addr : alloc_rd_en ? alloc_rd_addr : record_addr;
 
     lpl_sram_256x32 u_bank (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (write_here),
-      .addr  (addr),
-      .wdata (write_word),
-      .rdata (bank_rdata[bank])
+      .clk         (clk),
+      .ce          (ce),
+      .test_enable (scan_en),
+      .we          (write_here),
+      .addr        (addr),
+      .wdata       (write_word),
+      .rdata       (bank_rdata[bank])
     );
   end
 
