@@ -1,29 +1,6 @@
-# Census of the hold cells of a final layout
-#
-# Every cell named hold<N> (repair_timing -hold) is classed by
-#   - the stage that added it: the first of the clock tree, route and final
-#     databases whose instances hold its name,
-#   - the scenes that asked for it: its chain is the tree of hold cells behind
-#     one non-hold driver; for each net where the chain hands the signal on and
-#     each scene, the worst hold path through that net gives the slack, and
-#     the chain's own delay on that path is taken off it. A scene asks for the
-#     chain where that figure is below zero; "margin" where it is at or above
-#     zero in every scene but below repair_hold_margin in one; "none" otherwise,
-#   - the class of that path: scan stitch, flop to flop inside a unit or across
-#     units, port input, crossing, reset, SRAM input or output, other.
-#
-# The final database is read as flow/backend_settings.tcl reads it, with its
-# SPEF and both modes, the constraints read again over the parasitics as the
-# ECO stage does. The other databases are read in child sessions of the same
-# script, which write their hold cells' names and masters.
-#
-# Environment:
-#   CENSUS_FINAL  6_final.odb            CENSUS_SPEF   6_final.spef
-#   CENSUS_CTS    4_cts.odb              CENSUS_ROUTE  5_route.odb
-#   CENSUS_OUT    folder for chains.tsv, cells.tsv, paths.rpt and the log of the run
-#   CENSUS_PROGRAM  the layout program for the child sessions (default this one)
-#   CENSUS_DUMP, CENSUS_DUMP_OUT  (child sessions only) database to list, and the list
-#   CENSUS_EXAMPLES  paths reported in full for each class (default 3)
+# Every hold cell is classed by the stage that added it, the scenes whose hold
+# slack would fall below zero without its chain, and the class of that path.
+# The earlier stages' databases are listed in child runs of this script.
 
 source [file join [file dirname [info script]] backend_settings.tcl]
 
@@ -45,6 +22,7 @@ set out_dir $::env(CENSUS_OUT)
 file mkdir $out_dir
 set example_count [expr {[info exists ::env(CENSUS_EXAMPLES)] ? $::env(CENSUS_EXAMPLES) : 3}]
 set census_scenes [concat $func_scenes shift_ss shift_ff]
+set census_margin [expr {[info exists ::env(CENSUS_MARGIN)] ? $::env(CENSUS_MARGIN) : $hold_margin_eco}]
 set started [clock seconds]
 proc note {text} { puts "census [expr {[clock seconds] - $::started}] s: $text" }
 
@@ -241,7 +219,7 @@ dict for {root members} $chains {
         if {$f eq ""} continue
         set without [dict get $f without]
         if {$without < 0} { lappend asked $scene }
-        if {$without < $repair_hold_margin} { set under_margin 1 }
+        if {$without < $census_margin} { set under_margin 1 }
         if {$worst eq "" || $without < $worst} { set worst $without; set worst_scene $scene }
     }
     if {$worst_scene eq ""} {

@@ -1,19 +1,5 @@
-# Hold slack of every endpoint under the parasitics that each stage repairs on
-#
-# Reads one database as flow/backend_settings.tcl reads it, both modes, and
-# writes for each way of pricing the wires listed in CORR_WAYS a file
-# WAY.tsv in CORR_OUT with one line per scene and hold endpoint: scene,
-# endpoint, worst hold slack (ps) and the startpoint of that path. Ways:
-#   placement       estimate_parasitics -placement (the clock tree stage's)
-#   global_routing  global_route as the route stage runs it, then
-#                   estimate_parasitics -global_routing (the route stage's)
-#   extracted       extract_parasitics with the platform's rcx_patterns.rules,
-#                   written and read back as SPEF (the ECO stage's)
-#   spef            the SPEF that CORR_SPEF names (a final layout's)
-# The constraints are read again over each set of parasitics, as the ECO stage
-# does, since the port budgets count from the mean clock arrival.
-#
-# Environment: CORR_DB, CORR_WAYS, CORR_OUT, CORR_SPEF (for spef)
+# Hold slack of every endpoint under each stage's parasitics (CORR_WAYS:
+# placement, global_routing, extracted or spef), one WAY.tsv in CORR_OUT.
 
 source [file join [file dirname [info script]] backend_settings.tcl]
 set_thread_count $thread_count

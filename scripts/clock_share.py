@@ -68,7 +68,7 @@ def main():
     parser.add_argument("--activity", required=True, help="annotated activity, activity.tcl")
     parser.add_argument("--instances", required=True, help="power by instance, instances.tsv")
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "hclk"], help="clock ports, the first the default domain")
-    parser.add_argument("--threshold", type=float, default=0.01, help="share of the clock's own rate that counts as running")
+    parser.add_argument("--threshold", type=float, default=0.5, help="share of the clock's own rate that counts as running")
     parser.add_argument("--source", default="", help="line naming the run, written above the table")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -108,10 +108,11 @@ def main():
         clock = next((name for name, figures in ports.items() if figures == pin), args.clocks[0])
         domains[clock] += 1
         unit = instance.split(".", 1)[0] if "." in instance else "top"
-        row = units.setdefault(unit, [0, 0, 0.0])
+        row = units.setdefault(unit, [0, 0, 0.0, 0.0])
         row[0] += 1
         row[1] += pin[0] > args.threshold * ports[clock][0]
         row[2] += internal
+        row[3] += pin[0] / ports[clock][0]
     if missing:
         print(f"clock share: {len(missing)} flops without a CLK activity line, such as {missing[0]}")
         return 1
@@ -125,13 +126,15 @@ def main():
         100 * args.threshold, ", ".join(f"{name} {figures[0]:.6g}/s" for name, figures in ports.items())))
     lines.append("flops by clock: " + ", ".join(f"{name} {count}" for name, count in domains.items()))
     lines.append("")
-    lines.append(f"{'unit':<20} {'flops':>7} {'running':>8} {'share %':>8} {'internal mW':>12}")
-    total = [0, 0, 0.0]
+    lines.append("clock rate: the flops' mean clock pin toggle rate over their clock port's")
+    lines.append("")
+    lines.append(f"{'unit':<20} {'flops':>7} {'running':>8} {'share %':>8} {'clock rate %':>13} {'internal mW':>12}")
+    total = [0, 0, 0.0, 0.0]
     for unit in sorted(units):
-        count, running, internal = units[unit]
-        lines.append(f"{unit:<20} {count:>7} {running:>8} {100 * running / count:>8.1f} {1e3 * internal:>12.3f}")
-        total = [total[0] + count, total[1] + running, total[2] + internal]
-    lines.append(f"{'total':<20} {total[0]:>7} {total[1]:>8} {100 * total[1] / total[0]:>8.1f} {1e3 * total[2]:>12.3f}")
+        count, running, internal, rate = units[unit]
+        lines.append(f"{unit:<20} {count:>7} {running:>8} {100 * running / count:>8.1f} {100 * rate / count:>13.1f} {1e3 * internal:>12.3f}")
+        total = [total[0] + count, total[1] + running, total[2] + internal, total[3] + rate]
+    lines.append(f"{'total':<20} {total[0]:>7} {total[1]:>8} {100 * total[1] / total[0]:>8.1f} {100 * total[3] / total[0]:>13.1f} {1e3 * total[2]:>12.3f}")
 
     text = "\n".join(lines) + "\n"
     print(text, end="")

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Tables of the hold cell census that flow/hold_census.tcl writes.
-
-Reads chains.tsv and cells.tsv from the census folder and prints the tables:
-cells by stage and class, chains by the scenes that asked for them and class,
-chain lengths and cell types, delay per chain at FF, and the clock figures of
-the asking paths by class.
-"""
+"""Tables of the hold cell census written by flow/hold_census.tcl."""
 import argparse
 import collections
 import csv

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Per-endpoint difference between two hold slack figures of one layout.
-
-Each side is either a file that flow/hold_correlation.tcl writes (scene,
-endpoint, slack in ps, startpoint) or, with the prefix signoff:, a sign-off
-output folder whose timing/MODE/CORNER/sta.tsv lines 'slack min' are read as
-they stand (ns). The difference is estimate minus reference, so a positive
-figure is an estimate that is more optimistic than the reference. Endpoints
-count where either side is below --below ps.
-"""
+"""Per-endpoint difference between two hold slack figures of one layout (estimate minus reference)."""
 import argparse
 import csv
 import os
