@@ -221,8 +221,10 @@ def check_utilization(report, floorplan, masters, settings):
     problems = []
     if abs(float(settings["core_utilization"]) - TARGET_UTILIZATION) > 1e-9:
         problems.append(f"core_utilization is {settings['core_utilization']}, not {TARGET_UTILIZATION}")
-    if abs(utilization - TARGET_UTILIZATION) > 0.01:
-        problems.append(f"utilization at the floorplan is {utilization:.4f}")
+    # The outline was frozen at RTL freeze from this utilization; later RTL may
+    # fill it less, never more.
+    if utilization > TARGET_UTILIZATION + 0.01:
+        problems.append(f"utilization at the floorplan is {utilization:.4f}, over the frozen outline's")
     report.check("utilization at the floorplan", problems, f"{100 * utilization:.2f}% of the core")
 
 
