@@ -183,3 +183,13 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 12,260 (cells), 23,915 (core)
      - r16-release
+   * - r18
+     - 32
+     - clock tree to ECO stage, scan chains ordered after the tree
+     - +20.2 (flow)
+     - 0
+     - +4.3 (flow, shift)
+     - 0
+     - 0 (router)
+     - 23,915 (core)
+     - r18-scan-order
