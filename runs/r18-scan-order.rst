@@ -174,6 +174,17 @@ failed``), and ``make equiv-final`` gave EQUIVALENT (exit 0). The clock tree
 stage took 111 to 121 s, routing 58 to 69 s and the ECO stage 85 to 92 s.
 The walk was built twice from the same placement and gave the same reports.
 
+Not taken into release 1.1
+--------------------------
+
+The ordering was measured against the release 1.0 flow, with its 15 ps
+margin and padding. Release 1.1 (r19) took the repair changes that the r17
+census called for instead, and kept the stitching by location: its layout
+holds 783 hold cells, 583 of them on scan stitch paths, without the
+ordering, which would add about 2.6% of routed wire and 16 ps of setup loss
+before repair. The ordering script and its hook are kept on the branch
+``scan-order`` (commit ``f0164b9``) and are not part of the flow.
+
 Not checked
 -----------
 
