@@ -168,10 +168,12 @@ module lpl_regs #(
   logic [3:0]   avg_shift;
   logic [31:0]  global_limit;
   logic [11:0]  step;
-  logic [31:0]  rail_limit [8];
-  logic [23:0]  rail_map [8];
-  logic [14:0]  curve [32];
-  logic [11:0]  r2g [33];
+  // Packed, since each word is written by a process of its own, which an
+  // unpacked array would turn into a memory with a write port per word.
+  logic [7:0][31:0]  rail_limit;
+  logic [7:0][23:0]  rail_map;
+  logic [31:0][14:0] curve;
+  logic [32:0][11:0] r2g;
 
   always_ff @(posedge clk) begin
     if (rst)
