@@ -141,7 +141,18 @@ report_line "change list: [expr {$changes eq "" ? "none" : $changes}]"
 if {$changes ne ""} {
     source $changes
 }
+
+# scan_mode is held by case analysis in both modes, which hides the slew of its
+# nets from repair, and it reaches every chain's output gate across the die.
+# The case is lifted for the electrical repair and the modes are read again.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_mode]
+}
+set_mode func
 repair_design
+read_modes_again
+
 # Only the paths that miss are changed here. Sizing every cell for slack, as
 # the clock tree stage does, would speed up paths that met and buy hold cells.
 repair_timing -setup -setup_margin $repair_setup_margin -few_cells
