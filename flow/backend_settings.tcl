@@ -65,8 +65,8 @@ set clock_max_skew 40
 set clock_balance_tolerance 12
 set clock_pins_per_net 3
 set clock_ps_per_um 0.25
-set sram_gate_cell ICGx4_ASAP7_75t_L
-set sram_gate_delay 70
+set sram_gate_cell ICGx8DC_ASAP7_75t_L
+set sram_gate_delay 50
 set sram_clock_advance 30
 set sram_gate_candidates 6
 
