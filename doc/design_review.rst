@@ -9,7 +9,9 @@ of the plan. S1 to S5 came from a second reading of the plan and were each
 checked against the specification as it then stood. C1 to C8 came from a
 review of the changed clock plan (one tree under a skew bound, no gate
 behind a gate, transition limits), worked against the requirements, the
-specification and the reports of run r14.
+specification and the reports of run r14. P1 to P6 came from reading the
+per-instance power of the release 1.0 sign-off and the hold cell census of
+its layout (r17).
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +192,48 @@ specification and the reports of run r14.
      - low
      - The record was corrected.
      - r14 record
+   * - P1
+     - About 3,000 configuration and bus staging flops of the register unit
+       were clocked on every core_clk edge though they change only on a
+       write or a commit, 1.63 uW each, 4.9 mW in all.
+     - medium
+     - Each pending word, each group of active copies and each staging word
+       is clocked through a gate opened by its write, the commit or its load
+       cycle.
+     - clock share report of r19
+   * - P2
+     - The SRAM views charge 1.345 pJ on every clock edge, enabled or not,
+       36.4 mW for the ten, while each zone bank is enabled in 2.4% of
+       active-video cycles and each gain bank in 15%.
+     - medium
+     - Each SRAM wrapper clocks its macro through a gate on its chip enable;
+       the gates are hung on the tree at the SRAMs' clock aim.
+     - power and SRAM clock offsets of r19
+   * - P3
+     - 5,074 of the 6,502 hold cells were asked for by the 15 ps repair
+       margin alone, and hold repair also padded ends that met it.
+     - medium
+     - Hold repair mends only the ends that miss, at 0 ps before the ECO
+       stage and 5 ps in it, the worst optimism of its extraction against
+       sign-off (r17).
+     - hold census of r19
+   * - P4
+     - Setup repair after global routing sized 10,120 cells for slack to mend
+       18 endpoints, and the hold misses that followed took 1,081 cells.
+     - medium
+     - The route and ECO stages repair setup on the failing paths alone.
+     - route stage of r19
+   * - P5
+     - The flow made the shift scenes after reading the shift constraints and
+       again at each later read, so its shift hold differed from sign-off's
+       by -31 to +74 ps, and the ECO stage answered it with 2,251 cells.
+     - medium
+     - The shift scenes are made once, before the shift constraints are read.
+     - ECO stage of r19
+   * - P6
+     - The register words written each by a gated process of its own were
+       unpacked arrays, which the sign-off's reading of the RTL turned into
+       memories it cannot map.
+     - low
+     - The words are packed arrays.
+     - rtl check of r19

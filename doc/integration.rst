@@ -59,7 +59,7 @@ Placement and pins
 The die is 223.02 x 111.51 um. The video input pins are on the west edge and
 the video output pins on the east edge at the same heights, bit for bit, so
 the pixel bus passes straight through the strip. No pin is on the north edge.
-Positions are those of the release layout (run r15), in um from the die's
+Positions are those of the release 1.1 layout (run r19), in um from the die's
 south-west corner.
 
 .. list-table::
@@ -79,30 +79,30 @@ south-west corner.
      - x 103.5
    * - ``hclk``, ``hresetn``, ``core_rst_n``
      - south
-     - x 126.3 to 126.5
+     - x 122.7 to 126.5
    * - AHB-Lite (``haddr``, ``hwdata``, ``hrdata``, ``hsel``, ``htrans``,
        ``hwrite``, ``hsize``, ``hready``, ``hreadyout``, ``hresp``)
      - south
-     - x 126.6 to 145.5
+     - x 123.7 to 136.0, among the clock and reset pins
    * - ``scan_mode``, ``scan_en``, ``scan_out``
      - south
-     - x 132.9, x 79.0, x 152.7 to 156.8
+     - x 123.5, x 20.6, x 133.7 to 155.3
    * - ``scan_in``
      - south
-     - spread from x 0.8 to 221.9, each near the start of its chain
+     - spread from x 0.7 to 221.8, each near the start of its chain
 
 Timing
 ------
 
 The pixel latency from the input port register to the output port register
 is 7 core cycles at every value of GAMMA_ENTRIES from 8 to 40, at 4.0 pixels
-per cycle (the testbench's workload run, r13 and r15). The video ports are
+per cycle (the testbench's workload run, r13, r15 and r19). The video ports are
 registered at the boundary: the block takes 300 ps of input delay and
 335 ps of output delay against ``core_clk`` at SS.
 
 The rail loop, the one-cycle update of the headroom counters from the rail
-grants, has +82.8 ps of setup slack into the counters and +321.8 ps out of
-them on the final layout at SS with extracted parasitics (r15).
+grants, has +82.8 ps of setup slack into the counters and +335.1 ps out of
+them on the final layout at SS with extracted parasitics (r19).
 
 Power
 -----
@@ -110,9 +110,9 @@ Power
 VDD and VSS are the M9 straps, 1.6 um wide every 10.8 um, running north to
 south. The chip's grid should join every strap. With the testbench's
 workload (3 us of active video in a 512 x 32 frame) the sign-off counted
-99.5 mW and a static drop of 2.88% (20.2 mV) inside the block, so the chip's
-own grid has 0.12% of the 3% budget left above the block at that activity
-(r15).
+57.9 mW and a static drop of 1.37% (9.6 mV) inside the block, so the chip's
+own grid has 1.63% of the 3% budget left above the block at that activity
+(r19).
 
 .. list-table::
    :header-rows: 1
@@ -120,23 +120,25 @@ own grid has 0.12% of the 3% budget left above the block at that activity
    * - part
      - mW
    * - SRAM macros
-     - 71.7
+     - 37.1
    * - sequential cells
-     - 13.8
+     - 9.0
    * - combinational cells
-     - 7.7
+     - 7.2
    * - clock network
-     - 6.4
+     - 4.5
    * - total
-     - 99.5
+     - 57.9
 
 The SRAM figure is each SRAM's typical Liberty power plus the 3 mW (zone
 bank) or 5 mW (gain bank) per instance that the requirements state, which
-alone give 34 mW; the figure, the total and the drop are therefore
-pessimistic estimates. Of the total, the cells' and SRAMs' Liberty power is
-54.5 mW internal, 9.6 mW switching and 1.4 mW leakage. Continuous 8K video
-draws more than the test frame, and the chip level should plan its share
-with that in mind.
+alone give 34.0 mW of it; the figure, the total and the drop are therefore
+pessimistic estimates. Each SRAM is clocked through a gate on its chip
+enable, so its Liberty clock energy is drawn only in the cycles that access
+it (2.4% of active-video cycles on a zone bank, 15% on a gain bank). Of the
+total, the cells' and SRAMs' Liberty power is 14.3 mW internal, 8.2 mW
+switching and 1.4 mW leakage. Continuous 8K video draws more than the test
+frame, and the chip level should plan its share with that in mind.
 
 Clocks and resets
 -----------------
@@ -144,7 +146,7 @@ Clocks and resets
 ``core_clk`` (1.35 GHz) and ``hclk`` (200 MHz) are asynchronous. One tree
 from the ``core_clk`` port drives all registers and clock gates. The chip's
 clock budget should take these insertion delays to the registers, from the
-flow's final report on the extracted layout of r15. They count the port's
+flow's final report on the extracted layout of r19. They count the port's
 driving cell of the constraints (BUFx4) and the 5% derate, and leave the
 SRAM clock pins out:
 
@@ -156,30 +158,30 @@ SRAM clock pins out:
      - mean
      - range
    * - SS
-     - 208.1 to 241.4 ps
-     - 220.3 ps
-     - 33.3 ps
+     - 218.2 to 254.6 ps
+     - 230.9 ps
+     - 36.5 ps
    * - TT
-     - 152.4 to 172.4 ps
-     - 160.3 ps
-     - 20.0 ps
+     - 158.7 to 182.8 ps
+     - 167.3 ps
+     - 24.1 ps
    * - FF
-     - 118.4 to 136.5 ps
-     - 127.5 ps
-     - 18.1 ps
+     - 124.0 to 143.5 ps
+     - 132.7 ps
+     - 19.5 ps
 
 The timing views give the clock tree's own delay, without a driving cell and
 without derate, as the least and greatest clock tree path from the
-``core_clk`` pin. At the smallest input slew of their tables these are 175.4
-and 229.7 ps (SS), 135.3 and 165.5 ps (TT) and 106.6 and 131.6 ps (FF); the
-least is an SRAM clock pin. The video port registers lie within 12.1 ps of
+``core_clk`` pin. At the smallest input slew of their tables these are 165.6
+and 243.2 ps (SS), 124.4 and 176.5 ps (TT) and 102.5 and 139.3 ps (FF); the
+least is an SRAM clock pin. The video port registers lie within 12.3 ps of
 the register mean at every corner, so the abutting blocks can budget against
 one latency. The SRAM clock pins are clocked ahead of the registers on
-purpose, aimed at 20 ps at SS on the extracted layout, and read 7.1 to
-20.2 ps ahead at SS and from 7.1 ps ahead to 1.7 ps behind at FF. ``hclk``
-reaches its registers in 59 to 72 ps at SS in the flow's report. The clock
-path transition limit is 74 ps; the slowest pin of the trees read 64.2 ps at
-SS, at the input of an SRAM's clock buffer.
+purpose, through a clock gate each, aimed at 30 ps at SS on the extracted
+layout, and read 11.0 to 38.6 ps ahead at SS and 3.5 to 18.0 ps ahead at FF.
+``hclk`` reaches its registers in 49 to 60 ps at SS in the flow's report.
+The clock path transition limit is 74 ps; the slowest pin of the trees read
+73.0 ps at SS, at the clock input of an SRAM's gate (r19).
 
 Both resets may be asserted at any time and must be held low for at least
 20 ns. ``hresetn`` must be released synchronously to ``hclk``.
@@ -247,8 +249,8 @@ name as a reference register.
      - output, 0 to 2,500 ps
 
 Setup has over 7 ns of slack on every chain port at every corner. Hold is
-tight at the chain inputs: without a port driver the hold slack from
-``scan_in[8]`` into the first flop of chain 8 is +17.0 ps at SS, +9.2 ps at
-TT and -0.04 ps at FF (the hand-off sessions of r17). The chip's own driver
-and wire add delay to that path, and the chip level must check hold at the
-scan inputs with them in place.
+tight at the chain inputs: without a port driver the worst hold slack from a
+``scan_in`` port is +14.9 ps at SS, +7.0 ps at TT and +1.6 ps at FF (the
+hand-off sessions of r19). The chip's own driver and wire add delay to that
+path, and the chip level must check hold at the scan inputs with them in
+place.

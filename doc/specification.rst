@@ -477,6 +477,13 @@ on them is an estimate. Their delays carry a 10% derate; their setup and
 hold checks are taken as the view gives them. During scan shift the chip
 enables are held low.
 
+Each wrapper clocks its macro through a clock gate enabled by the chip
+enable, because the macro views charge their clock energy on every edge,
+enabled or not, and the banks are idle in most cycles. In the active-video
+window of the release 1.0 sign-off the chip enable of each zone bank was
+high in 2.4% of cycles and that of each gain bank in 15%. The macro model
+acts only on an enabled edge, so the gate does not change its function.
+
 Configuration and commit
 ------------------------
 
@@ -492,6 +499,12 @@ previous frame is still in a stage that reads a setting.
 A write that the core applies in the cycle of a commit goes to the pending
 copy after the commit has read it, and so waits for the next commit. A write
 that completed on the bus before UPDATE was written is always in the commit.
+
+The pending copies are clocked through a clock gate for each register word,
+opened by a write to that word, and the active copies through gates opened by
+a commit. The bus staging, decode, read and response words have a gate each,
+opened in the cycle that loads them. Every gate is open during a core reset,
+so that the synchronous reset reaches its registers.
 
 Clocks, resets and modes
 ------------------------
@@ -604,7 +617,7 @@ the macros' pins lie on a 0.048 um pitch from their origin. Signals route on
 M2 to M7; M1 keeps the cells' own pins. The macros and pins are placed by the
 floorplan script and the cells by the placer alone, which follows the data
 flow between them. The units' places in the table are those of the release
-placement (run r15), as ``scripts/unit_extents.tcl`` reads them.
+placements (runs r15 and r19), as ``scripts/unit_extents.tcl`` reads them.
 
 The power grid has M1 and M2 rails in every row, M5 straps of 0.216 um every
 5.4 um, M6 straps of 0.288 um every 10.8 um, M7 straps of 0.544 um every
@@ -630,7 +643,9 @@ and the data path limit a quarter (185 ps), in both modes. The tree is built to
 the clock limit at the slow corner, and the clock slew is read on the final
 layout at every pin of the tree in both modes and at every corner.
 
-The SRAMs' clock pins hang on the register tree through their own buffers,
-about 20 ps ahead of the register mean, and not on a separate macro tree. Their
+The SRAMs' clock pins hang on the register tree through their own clock
+gates, about 30 ps ahead of the register mean at the slow corner, and not on a
+separate macro tree. Each gate stands at its SRAM's clock pin and takes the
+tree net that brings the pin nearest that aim. Their
 offset is reported apart from the registers' range. ``hclk`` has its own small
 tree in the fabric domain.

@@ -183,6 +183,16 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 12,260 (cells), 23,915 (core)
      - r16-release
+   * - r17
+     - 32
+     - ECO stage (rebuild of r15), hold cell census
+     - +38.4
+     - 0
+     - +14.9
+     - 0
+     - 0 (deck)
+     - 12,260 (cells), 23,915 (core)
+     - r17-hold-census
    * - r18
      - 32
      - clock tree to ECO stage, scan chains ordered after the tree
@@ -193,3 +203,13 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (router)
      - 23,915 (core)
      - r18-scan-order
+   * - r19
+     - 32
+     - sign-off with record, release 1.1 layout
+     - +25.6
+     - 0
+     - +1.1
+     - 0
+     - 0 (deck)
+     - 11,469 (cells), 23,915 (core)
+     - r19-release-1.1-layout
