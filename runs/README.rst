@@ -213,3 +213,13 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 11,469 (cells), 23,915 (core)
      - r19-release-1.1-layout
+   * - r20
+     - 32
+     - make signoff from a clean checkout, release bars
+     - +25.6
+     - 0
+     - +1.1
+     - 0
+     - 0 (deck)
+     - 11,469 (cells), 23,915 (core)
+     - r20-release
