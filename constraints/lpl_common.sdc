@@ -8,10 +8,10 @@ set_clock_uncertainty -setup 150 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # transition limits
-# A tenth of the functional core_clk period (740.7 ps) on clock paths and a quarter on data paths,
+# A tenth of the grade's functional core_clk period on clock paths and a quarter on data paths,
 # in both modes. The clock tree is built to the clock limit at the slow corner.
-set clock_transition_limit 74
-set data_transition_limit 185
+set clock_transition_limit [expr {$functional_core_period / 10.0}]
+set data_transition_limit [expr {$functional_core_period / 4.0}]
 set_max_transition -clock_path $clock_transition_limit [all_clocks]
 set_max_transition -data_path $data_transition_limit [all_clocks]
 

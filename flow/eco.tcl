@@ -270,6 +270,10 @@ foreach direction {from to} {
 report_checks -path_delay max -from $rail_loop -scenes ss -fields {slew cap fanout} -digits 1 > $reports/6_rail_loop.rpt
 report_checks -path_delay max -to $rail_loop -scenes ss -fields {slew cap fanout} -digits 1 >> $reports/6_rail_loop.rpt
 
+# setup paths by class and unit at the slow corner
+source [file join [file dirname [info script]] path_classes.tcl]
+report_path_classes $reports/6_classes.rpt $rail_loop_pattern -scenes ss
+
 set report $reports/6_final.rpt
 tee -file $report -quiet [list puts "router violations: $violations"]
 tee -file $report -append -quiet [list report_slacks [concat $func_scenes shift_ss shift_ff]]

@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] backend_settings.tcl]
 
 set corner $::env(HANDOFF_CORNER)
 set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
-set views_sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "constraints/lpl_views.sdc"}]
+set views_sdc $::env(HANDOFF_SDC)
+set view_name [expr {[info exists ::env(HANDOFF_NAME)] ? $::env(HANDOFF_NAME) : $design}]
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$results/handoff"}]
 file mkdir $handoff_dir
 
@@ -19,16 +20,16 @@ read_db $results/6_final.odb
 # and read the same parasitics back.
 if {$mode eq "func"} {
     if {$corner eq "ss"} {
-        write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+        write_abstract_lef -bloat_occupied_layers $handoff_dir/$view_name.lef
     }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $handoff_dir/${design}_$corner.spef
+    write_spef $handoff_dir/${view_name}_$corner.spef
 }
-read_spef $handoff_dir/${design}_$corner.spef
+read_spef $handoff_dir/${view_name}_$corner.spef
 
 # constraints
-# The port drivers are skipped in every mode, as constraints/lpl_views.sdc does for the
-# functional one, because write_timing_model would count them into every arc.
+# The port drivers are skipped in every mode, because write_timing_model would count the
+# clock port's driver into every arc (about 25 ps at SS) and the chip counts its own again.
 set ::clock_tree_built 1
 rename set_driving_cell mode_set_driving_cell
 proc set_driving_cell {args} {}
@@ -59,11 +60,11 @@ tee -file $report -append -quiet [list report_checks -path_delay min -to $output
 tee -file $report -append -quiet [list report_clock_latency]
 
 if {$corner eq "ss"} {
-    write_sdc $handoff_dir/$design$suffix.sdc
+    write_sdc $handoff_dir/$view_name$suffix.sdc
 }
 
 # timing view
 # The chip level applies its own on-chip variation, so the view's arcs carry
 # no derate.
 unset_timing_derate
-write_timing_model -library_name ${design}${suffix}_$corner $handoff_dir/${design}${suffix}_$corner.lib
+write_timing_model -library_name ${view_name}${suffix}_$corner $handoff_dir/${view_name}${suffix}_$corner.lib

@@ -76,6 +76,10 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
 }
 close $functional
 
+# setup paths by class and unit
+source [file join [file dirname [info script]] path_classes.tcl]
+report_path_classes $report_dir/place_classes.rpt $rail_loop_pattern
+
 # rail loop: paths from and to the headroom counters
 set rail_loop [get_cells $rail_loop_pattern]
 report_checks -path_delay max -from $rail_loop -fields {slew cap fanout} -digits 1 \

@@ -3,6 +3,7 @@ set thread_count 8
 
 # inputs and outputs
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set grade [expr {[info exists ::env(LAYOUT_GRADE)] ? $::env(LAYOUT_GRADE) : 1350}]
 set build_dir [expr {[info exists ::env(LAYOUT_BUILD_DIR)] ? $::env(LAYOUT_BUILD_DIR) : "build/lpl"}]
 set report_dir $build_dir/reports
 set netlist_file [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "$build_dir/1_synth.v"}]
@@ -74,7 +75,11 @@ set macro_grid_halo 1.0
 set sram_strap_pitch 4.0
 set mesh_resistance_m8 8.4e-3
 set mesh_resistance_m9 8.9e-3
-set sram_power {fakeram7_256x32 0.003 fakeram_256x64 0.005}
+# stated SRAM power at each grade's clock, in W
+set sram_power [dict get {
+  1350 {fakeram7_256x32 0.003 fakeram_256x64 0.005}
+  1500 {fakeram7_256x32 0.00334 fakeram_256x64 0.00556}
+} $grade]
 set supply_voltage 0.63
 
 # placement

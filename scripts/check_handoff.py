@@ -223,18 +223,20 @@ def untimed_outputs(path, bits):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
+    parser.add_argument("--name", help="name of the view files, the design's by default")
     parser.add_argument("--rtl", required=True, help="RTL file with the top module's port list")
     parser.add_argument("--def", dest="layout", required=True, help="final DEF, for the die size")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--mode", action="append", default=[], metavar="NAME=SDC",
-                        help="a mode and its source constraints; func writes lpl.sdc, another lpl_NAME.sdc")
+                        help="a mode and its source constraints; func writes NAME.sdc, another NAME_MODE.sdc")
     parser.add_argument("--timed", action="append", default=[], metavar="NAME=PORT",
                         help="output port whose bits the mode's Liberty views must time")
     parser.add_argument("--sta", required=True, help="command that runs a timing script given as its last argument")
     parser.add_argument("--logs", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    name = args.name or args.design
 
     if os.path.exists(args.report):
         os.remove(args.report)
@@ -251,7 +253,7 @@ def main():
         return 1
     lines.append(f"{args.rtl}: {len(bits)} port bits")
 
-    abstract = os.path.join(args.views, f"{args.design}.lef")
+    abstract = os.path.join(args.views, f"{name}.lef")
     try:
         size, pins, supplies = read_abstract(abstract)
     except OSError as error:
@@ -273,7 +275,7 @@ def main():
     for mode, source in modes.items():
         suffix = "" if mode == "func" else f"_{mode}"
         if source is not None:
-            constraints = os.path.join(args.views, f"{args.design}{suffix}.sdc")
+            constraints = os.path.join(args.views, f"{name}{suffix}.sdc")
             try:
                 problems, summary = check_constraints(constraints, source, bits)
             except (OSError, ValueError) as error:
@@ -283,7 +285,7 @@ def main():
             failed = failed or bool(problems)
 
         for corner in args.corners:
-            library = os.path.join(args.views, f"{args.design}{suffix}_{corner}.lib")
+            library = os.path.join(args.views, f"{name}{suffix}_{corner}.lib")
             log = os.path.join(args.logs, f"6_handoff_read{suffix}_{corner}.log")
             try:
                 passed, summary = read_back(args.sta, library, args.design, bits, log)
