@@ -1,8 +1,11 @@
 BUILD_DIR ?= build/lpl
 
 .DELETE_ON_ERROR:
-BACKEND_FUNC_SDC ?= constraints/lpl_func.sdc
-BACKEND_SHIFT_SDC ?= constraints/lpl_shift.sdc
+FUNC_SDC ?= constraints/lpl_func.sdc
+SHIFT_SDC ?= constraints/lpl_shift.sdc
+LAYOUT_GRADE ?= 1350
+BACKEND_FUNC_SDC ?= $(FUNC_SDC)
+BACKEND_SHIFT_SDC ?= $(SHIFT_SDC)
 BACKEND_THREADS := 8
 ECO_THREADS := 4
 CLOCK_SLEW_THREADS := 4
@@ -29,9 +32,9 @@ BACKEND_UPSTREAM := PLACE=$(PLACE_HASH)
 else
 BACKEND_UPSTREAM := PLACE=$(shell cat $(BUILD_DIR)/3_place.odb 2>/dev/null | sha256sum | cut -c1-16)
 endif
-BACKEND_SETTINGS := THREADS=$(BACKEND_THREADS) $(shell $(LAYPNR) -version)
+BACKEND_SETTINGS := THREADS=$(BACKEND_THREADS) GRADE=$(LAYOUT_GRADE) $(shell $(LAYPNR) -version)
 BACKEND_COMMON := tools/backend.mk flow/settings.tcl flow/backend_settings.tcl \
-  $(BACKEND_FUNC_SDC) $(BACKEND_SHIFT_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+  $(BACKEND_FUNC_SDC) $(BACKEND_SHIFT_SDC) constraints/lpl_func_mode.sdc constraints/lpl_shift_mode.sdc constraints/lpl_common.sdc /opt/signoff/sdc.tcl
 CTS_HASH := $(call content_hash,$(BACKEND_COMMON) flow/cts.tcl flow/clock_report.tcl flow/clock_hookup.tcl,$(BACKEND_SETTINGS) $(BACKEND_UPSTREAM))
 ROUTE_HASH := $(call content_hash,$(BACKEND_COMMON) flow/route.tcl flow/clock_report.tcl,$(BACKEND_SETTINGS) CTS=$(CTS_HASH))
 
@@ -43,12 +46,12 @@ ifeq ($(wildcard $(ECO_CHANGES)),)
 $(error ECO_CHANGES names no file: $(ECO_CHANGES))
 endif
 endif
-ECO_HASH := $(call content_hash,$(BACKEND_COMMON) flow/eco.tcl flow/clock_report.tcl flow/clock_hookup.tcl $(ECO_CHANGES),THREADS=$(ECO_THREADS) CHANGES=$(ECO_CHANGES) $(shell $(LAYPNR) -version) ROUTE=$(ROUTE_HASH))
+ECO_HASH := $(call content_hash,$(BACKEND_COMMON) flow/eco.tcl flow/path_classes.tcl flow/clock_report.tcl flow/clock_hookup.tcl $(ECO_CHANGES),THREADS=$(ECO_THREADS) CHANGES=$(ECO_CHANGES) $(shell $(LAYPNR) -version) ROUTE=$(ROUTE_HASH))
 FINAL_HASH := $(call content_hash,$(BACKEND_COMMON) scripts/clock_slew.tcl scripts/check_clock_slew.py,THREADS=$(CLOCK_SLEW_THREADS) ECO=$(ECO_HASH) $(shell $(OPENROAD) -version))
 GDS_HASH := $(call content_hash,tools/backend.mk flow/stream.py,ECO=$(ECO_HASH))
 FINAL_PICTURE_HASH := $(call content_hash,tools/backend.mk flow/settings.tcl flow/backend_settings.tcl flow/picture.tcl flow/units.tcl,ECO=$(ECO_HASH) $(shell $(OPENROAD) -version))
 
-backend_environment = LAYOUT_BUILD_DIR=$(BUILD_DIR) LAYOUT_SDC=$(BACKEND_FUNC_SDC) LAYOUT_SHIFT_SDC=$(BACKEND_SHIFT_SDC) \
+backend_environment = LAYOUT_GRADE=$(LAYOUT_GRADE) LAYOUT_BUILD_DIR=$(BUILD_DIR) LAYOUT_SDC=$(BACKEND_FUNC_SDC) LAYOUT_SHIFT_SDC=$(BACKEND_SHIFT_SDC) \
   ECO_CHANGES=$(ECO_CHANGES)
 backend_timed = /usr/bin/time -f '%e s, %M kB peak'
 

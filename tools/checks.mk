@@ -1,4 +1,5 @@
 BUILD_DIR ?= build/lpl
+DESIGN_JSON ?= design.json
 DESIGN ?= lpl
 FLOW_HOME ?= /opt/orfs/flow
 POPPY ?= poppy
@@ -89,25 +90,26 @@ xprop-sim: $(XPROP_RTL_FILES) tb/xprop_tb.sv models/ICGx1_ASAP7_75t_R.v $(MACRO_
 # testbench over the size parameter
 # Each value of GAMMA_ENTRIES gets its own folder and a configuration that sets it on the bench
 # and on the design, since the bench itself overrides no parameter of the design. The runs are
-# those of design.json; scripts/check_bench_params.py judges their logs.
+# those of the grade's design description, at its clock; scripts/check_bench_params.py judges
+# their logs.
 BENCH_PARAM_VALUES ?= 8 32 40
 BENCH_PARAM_DIR := $(BUILD_DIR)/bench_params
 BENCH_PARAM_REPORT := $(BUILD_DIR)/reports/bench_params.rpt
 BENCH_PARAM_MODELS := models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS)
 
 design_field = python3 -c 'import functools, json, sys; \
-  value = functools.reduce(lambda v, k: v[int(k)] if isinstance(v, list) else v[k], sys.argv[1:], json.load(open("design.json"))); \
+  value = functools.reduce(lambda v, k: v[int(k)] if isinstance(v, list) else v[k], sys.argv[1:], json.load(open("$(DESIGN_JSON)"))); \
   print("\n".join(map(str, value)) if isinstance(value, list) else value)'
 
 .PHONY: bench-params
-bench-params: design.json $(BENCH_PARAM_MODELS)
+bench-params: $(DESIGN_JSON) $(BENCH_PARAM_MODELS)
 	rm -rf $(BENCH_PARAM_DIR) $(BENCH_PARAM_REPORT)
 	mkdir -p $(BENCH_PARAM_DIR) $(BUILD_DIR)/reports
 	@$(design_field) files > $(BENCH_PARAM_DIR)/rtl.txt && \
 	$(design_field) bench files > $(BENCH_PARAM_DIR)/bench.txt && \
 	$(design_field) bench plusargs > $(BENCH_PARAM_DIR)/runs.txt && \
 	$(design_field) clocks 0 period_ns > $(BENCH_PARAM_DIR)/period.txt \
-	  || { echo "bench-params: design.json could not be read"; exit 1; }
+	  || { echo "bench-params: $(DESIGN_JSON) could not be read"; exit 1; }
 	@period=$$(cat $(BENCH_PARAM_DIR)/period.txt); \
 	for value in $(BENCH_PARAM_VALUES); do \
 	  dir=$(BENCH_PARAM_DIR)/gamma_$$value; \

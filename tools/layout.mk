@@ -1,6 +1,9 @@
 BUILD_DIR ?= build/lpl
+LAYOUT_GRADE ?= 1350
 LAYOUT_NETLIST ?= $(BUILD_DIR)/1_synth.v
-LAYOUT_SDC ?= constraints/lpl_func.sdc
+FUNC_SDC ?= constraints/lpl_func.sdc
+SHIFT_SDC ?= constraints/lpl_shift.sdc
+LAYOUT_SDC ?= $(FUNC_SDC)
 LAYOUT_THREADS := 8
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
@@ -21,11 +24,11 @@ LAYOUT_SETTINGS := THREADS=$(LAYOUT_THREADS) NETLIST=$(LAYOUT_NETLIST) SYNTH=$(S
 FLOORPLAN_INPUTS := tools/layout.mk flow/settings.tcl flow/floorplan.tcl flow/scan.tcl
 FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS))
 PDN_HASH := $(call content_hash,flow/pdn.tcl,FLOORPLAN=$(FLOORPLAN_HASH))
-PLACE_INPUTS := flow/place.tcl flow/stitch.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-PLACE_HASH := $(call content_hash,$(PLACE_INPUTS),PDN=$(PDN_HASH) SDC=$(LAYOUT_SDC))
+PLACE_INPUTS := flow/place.tcl flow/stitch.tcl flow/path_classes.tcl $(LAYOUT_SDC) $(SHIFT_SDC) constraints/lpl_func_mode.sdc constraints/lpl_shift_mode.sdc constraints/lpl_common.sdc /opt/signoff/sdc.tcl
+PLACE_HASH := $(call content_hash,$(PLACE_INPUTS),PDN=$(PDN_HASH) SDC=$(LAYOUT_SDC) GRADE=$(LAYOUT_GRADE))
 PICTURE_HASH := $(call content_hash,flow/place_picture.tcl flow/units.tcl flow/settings.tcl,PLACE=$(PLACE_HASH) $(shell $(OPENROAD) -version))
 
-layout_environment = LAYOUT_BUILD_DIR=$(BUILD_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
+layout_environment = LAYOUT_GRADE=$(LAYOUT_GRADE) LAYOUT_BUILD_DIR=$(BUILD_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
 
 # run_layout: stage name, script
 define run_layout

@@ -2,7 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 GAMMA_ENTRIES ?= 32
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SYNTH_SDC := constraints/lpl_func.sdc constraints/lpl_common.sdc
+FUNC_SDC ?= constraints/lpl_func.sdc
+SYNTH_SDC := $(FUNC_SDC) constraints/lpl_func_mode.sdc constraints/lpl_common.sdc
 SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 
 SYNTH_INPUTS := tools/synth.mk tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) /opt/signoff/sdc.tcl scripts/slvt_share.py
@@ -15,12 +16,11 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(BUILD_DIR)/stamps/synth.$(SYNTH_HASH)
 	rm -rf $(BUILD_DIR)/synth_hints
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/synth_hints
-	gatesyn tools/synth.tcl $(LIB_DIR) $(GAMMA_ENTRIES) constraints/lpl_func.sdc \
+	gatesyn tools/synth.tcl $(LIB_DIR) $(GAMMA_ENTRIES) $(FUNC_SDC) \
 	  $(BUILD_DIR) $(BUILD_DIR)/reports $(BUILD_DIR)/synth_hints $(RTL_FILES) \
 	  > $(BUILD_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/1_synth.log; exit 1; }
 	@! grep 'SDC-00[0-9]' $(BUILD_DIR)/logs/1_synth.log
-	cp constraints/lpl_func.sdc $(BUILD_DIR)/1_synth.sdc
-	cp constraints/lpl_common.sdc $(BUILD_DIR)/lpl_common.sdc
+	cp $(FUNC_SDC) $(BUILD_DIR)/1_synth.sdc
 	grep -E '\[FLOW-040\]|clock gates moved' $(BUILD_DIR)/logs/1_synth.log > $(BUILD_DIR)/reports/synth_summary.txt
 	python3 scripts/slvt_share.py $@ >> $(BUILD_DIR)/reports/synth_summary.txt \
 	  || { cat $(BUILD_DIR)/reports/synth_summary.txt; exit 1; }
