@@ -69,6 +69,7 @@ set sram_gate_cell ICGx8DC_ASAP7_75t_L
 set sram_gate_delay 50
 set sram_clock_advance 30
 set sram_gate_candidates 6
+set sram_gate_reach 40
 
 # repair
 set repair_setup_margin 10

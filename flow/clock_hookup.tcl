@@ -1,7 +1,9 @@
 # clock pins by arrival
-# An SRAM's buffer may take any net of the buffer tree that carries its clock.
-# The chosen net is the one whose driver is nearest in time to what the pin
-# needs, with a price on distance and a cap on the pins each net takes.
+# An SRAM's gate may take any net of the buffer tree that carries its clock and
+# whose driver lies within sram_gate_reach of the gate, so that no clock pin
+# hangs on a long wire. Of those, the chosen net is the one whose driver is
+# nearest in time to what the pin needs, with a price on distance and a cap on
+# the pins each net takes.
 proc location {pin} {
     set dbu [[ord::get_db_block] getDefUnits]
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -49,11 +51,16 @@ proc nearest_in_time {timing pin required} {
     dict for {net place} $timing {
         lassign $place arrival x y
         if {[dict exists $::added_pins $net] && [dict get $::added_pins $net] >= $::clock_pins_per_net} continue
-        set cost [expr {abs($arrival - $required) + (abs($x - $pin_x) + abs($y - $pin_y)) * $::clock_ps_per_um}]
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance > $::sram_gate_reach} continue
+        set cost [expr {abs($arrival - $required) + $distance * $::clock_ps_per_um}]
         if {$cost < $best_cost} {
             set best $net
             set best_cost $cost
         }
+    }
+    if {$best eq ""} {
+        error "no clock net within $::sram_gate_reach um of [get_full_name $pin]"
     }
     return $best
 }
@@ -82,13 +89,22 @@ proc aim_gates {gates root target candidates} {
         set ranked {}
         dict for {net place} $timing {
             lassign $place arrival x y
-            lappend ranked [list [expr {abs($arrival - $required) + (abs($x - $pin_x) + abs($y - $pin_y)) * $::clock_ps_per_um}] $net]
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance > $::sram_gate_reach} continue
+            lappend ranked [list [expr {abs($arrival - $required) + $distance * $::clock_ps_per_um}] $net]
         }
         set current [get_full_name [get_nets -of_objects $clock_pin]]
-        set nets [list $current]
+        set nets {}
+        if {[dict exists $timing $current]} {
+            lassign [dict get $timing $current] arrival x y
+            if {abs($x - $pin_x) + abs($y - $pin_y) <= $::sram_gate_reach} { lappend nets $current }
+        }
         foreach entry [lsort -real -index 0 $ranked] {
             if {[llength $nets] > $candidates} break
             if {[lindex $entry 1] ni $nets} { lappend nets [lindex $entry 1] }
+        }
+        if {![llength $nets]} {
+            error "no clock net within $::sram_gate_reach um of $gate/CLK"
         }
         dict set choices $pin $nets
     }

@@ -105,3 +105,38 @@ proc report_clock_cells {clock_port} {
     puts [format "%s: %d clock buffers, %d clock gates; %d hold buffers in the design" \
         $clock_port $buffers $gates [llength [get_cells -quiet hold*]]]
 }
+
+# longest wires from a clock driver to a clock pin
+# Distances run from the driver's pin to the load's pin, on the nets that
+# carry the clock of a clock port, and the SRAM clock gates are listed apart.
+proc report_clock_wires {gates count} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set wires {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        foreach term [$net getITerms] {
+            if {$term eq $driver} continue
+            lassign [$term getAvgXY] found x y
+            set load [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+            lappend wires [list [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}] \
+                [[$driver getInst] getName] $load]
+        }
+    }
+    set wires [lsort -real -decreasing -index 0 $wires]
+    foreach wire [lrange $wires 0 [expr {$count - 1}]] {
+        puts [format "clock wire %.1f um from %s to %s" {*}$wire]
+    }
+    set gate_pins [lmap gate [dict values $gates] { string cat $gate /CLK }]
+    foreach wire $wires {
+        if {[lindex $wire 2] in $gate_pins} {
+            puts [format "SRAM gate clock wire %.1f um from %s to %s" {*}$wire]
+        }
+    }
+}

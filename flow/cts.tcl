@@ -43,16 +43,22 @@ estimate_parasitics -placement
 set added_pins {}
 
 # SRAM clock gates on the tree
-# The gate stands at its SRAM's clock pin, in the size that drives the pin
+# An SRAM's clock pin lies at the top of its pin edge, the macro's height away
+# from the rows below the macro row, where the tree ends. The gate stands in
+# the rows at the foot of that edge, within reach of the tree's nets, and
+# drives the channel up to the pin alone, in the size that keeps the pin
 # within the clock slew limit.
 set latencies [dict values [register_latencies $core_clock_port ss]]
 set sram_target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $sram_clock_advance}]
 set main_timing [net_timing [buffer_tree $root_net]]
+set dbu [[ord::get_db_block] getDefUnits]
 dict for {pin_name gate} $sram_gates {
     replace_cell $gate $sram_gate_cell
+    set macro [sta::sta_to_db_inst [get_property [get_pins $pin_name] instance]]
+    set foot [expr {double([[$macro getBBox] yMin]) / $dbu - $macro_halo_y - 1.0}]
     lassign [location [get_pins $pin_name]] x y
-    place_inst -name $gate -location [list $x $y] -status PLACED
-    set net [nearest_in_time $main_timing [get_pins $pin_name] [expr {$sram_target - $sram_gate_delay}]]
+    place_inst -name $gate -location [list $x $foot] -status PLACED
+    set net [nearest_in_time $main_timing [get_pins $gate/CLK] [expr {$sram_target - $sram_gate_delay}]]
     connect_pin $net $gate/CLK
     dict incr added_pins $net
 }
@@ -88,6 +94,7 @@ set report $reports/4_cts.rpt
 tee -file $report -quiet [list report_clock_arrivals $core_clock_port $func_scenes]
 tee -file $report -append -quiet [list report_macro_clocks $core_clock_port {ss ff}]
 tee -file $report -append -quiet [list report_clock_cells $core_clock_port]
+tee -file $report -append -quiet [list report_clock_wires $sram_gates 5]
 foreach scene $func_scenes {
     tee -file $report -append -quiet [list report_clock_skew -scenes $scene]
     tee -file $report -append -quiet [list report_clock_latency -scenes $scene]

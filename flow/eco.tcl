@@ -283,6 +283,13 @@ foreach line $rail_lines {
 tee -file $report -append -quiet [list report_clock_arrivals $core_clock_port $func_scenes]
 tee -file $report -append -quiet [list report_macro_clocks $core_clock_port {ss ff}]
 tee -file $report -append -quiet [list report_clock_cells $core_clock_port]
+set sram_gates {}
+foreach pin [all_registers -rise_clock $core_clock_port -clock_pins] {
+    if {![is_hard_macro [get_property $pin instance]]} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    dict set sram_gates [get_full_name $pin] [get_full_name [get_property $driver instance]]
+}
+tee -file $report -append -quiet [list report_clock_wires $sram_gates 5]
 foreach scene $func_scenes {
     tee -file $report -append -quiet [list report_clock_skew -scenes $scene]
     tee -file $report -append -quiet [list report_clock_latency -scenes $scene]

@@ -76,5 +76,18 @@ proc report_path_classes {file rail_loop_pattern args} {
         lassign $row class count failing worst start end
         puts $channel [format "%-40s %9d %8d %9.1f  %s -> %s" $class $count $failing $worst $start $end]
     }
+
+    # SRAM access, both ways, for every macro
+    puts $channel ""
+    puts $channel [format "%-40s %9s %9s" sram "read ps" "write ps"]
+    foreach macro [lsort $macros] {
+        set cell [get_cells $macro]
+        set figures {}
+        foreach direction {from to} {
+            set path [lindex [find_timing_paths -path_delay max -$direction $cell {*}$args] 0]
+            lappend figures [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+        }
+        puts $channel [format "%-40s %9s %9s" $macro {*}$figures]
+    }
     close $channel
 }

@@ -38,6 +38,23 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# Slew repair on a wide input net can leave some of its loads on the port
+# itself, beside the port's buffer. Those loads get a buffer of their own, so
+# that every input meets a buffer first.
+foreach port [get_ports -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [get_full_name $port] in [list $core_clock $fabric_clock]} continue
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![get_property [get_property $pin instance] is_buffer]} { lappend loads [get_full_name $pin] }
+    }
+    if {[llength $loads]} {
+        insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads -buffer_name port_load
+        puts "[get_full_name $port]: [llength $loads] loads moved behind a buffer"
+    }
+}
+detailed_placement
 improve_placement
 check_placement -verbose
 

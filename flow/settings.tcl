@@ -85,6 +85,7 @@ set supply_voltage 0.63
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set setup_margin 0.0
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set min_routing_layer M2
 set max_routing_layer M7
 set place_density 0.70
