@@ -69,7 +69,7 @@ dict for {name nets} $loads {
         disconnect_pin $own $name
         connect_pin $net $name
         set hold [worst_slack_through $pin min $hold_scenes]
-        if {$hold ne "" && $hold >= $repair_hold_margin} {
+        if {$hold ne "" && $hold >= $hold_margin_eco} {
             set tap $net
             break
         }

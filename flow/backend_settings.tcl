@@ -63,13 +63,16 @@ set clock_root_cell BUFx16f_ASAP7_75t_L
 set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 set clock_balance_tolerance 12
-set clock_pins_per_net 3
 set clock_ps_per_um 0.25
 set sram_gate_cell ICGx8DC_ASAP7_75t_L
 set sram_gate_delay 50
 set sram_clock_advance 30
 set sram_gate_candidates 6
 set sram_gate_reach 40
+set sram_taps_per_net 2
+set sram_tap_cell BUFx6f_ASAP7_75t_L
+set sram_tap_delay 15
+set sram_gate_slew_share 0.85
 
 # repair
 set repair_setup_margin 10

@@ -135,8 +135,8 @@ proc report_clock_wires {gates count} {
     }
     set gate_pins [lmap gate [dict values $gates] { string cat $gate /CLK }]
     foreach wire $wires {
-        if {[lindex $wire 2] in $gate_pins} {
-            puts [format "SRAM gate clock wire %.1f um from %s to %s" {*}$wire]
+        if {[lindex $wire 2] in $gate_pins || [string match sram_clock_tap_*/A [lindex $wire 2]]} {
+            puts [format "SRAM hookup clock wire %.1f um from %s to %s" {*}$wire]
         }
     }
 }

@@ -27,6 +27,8 @@ foreach pin [all_registers -clock_pins] {
     dict set sram_gates [get_full_name $pin] $gate_name
 }
 puts "SRAM clock gates: [dict size $sram_gates]"
+set sram_tap_cells {}
+set tap_nets {}
 set root_net [get_full_name [get_nets -of_objects [get_ports $core_clock_port]]]
 
 # tree
@@ -40,34 +42,44 @@ clock_tree_synthesis -root_buf $clock_root_cell \
     -apply_ndr none
 estimate_parasitics -placement
 
-set added_pins {}
-
 # SRAM clock gates on the tree
 # An SRAM's clock pin lies at the top of its pin edge, the macro's height away
 # from the rows below the macro row, where the tree ends. The gate stands in
-# the rows at the foot of that edge, within reach of the tree's nets, and
-# drives the channel up to the pin alone, in the size that keeps the pin
-# within the clock slew limit.
+# the rows at the foot of that edge and drives the channel up to the pin
+# alone. A tap buffer of its own, beside the driver of the tree net that it
+# takes, drives the gate, so that the tree net gains one pin close to its
+# driver rather than a long branch.
 set latencies [dict values [register_latencies $core_clock_port ss]]
 set sram_target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $sram_clock_advance}]
 set main_timing [net_timing [buffer_tree $root_net]]
 set dbu [[ord::get_db_block] getDefUnits]
+set sram_taps {}
+set index 0
 dict for {pin_name gate} $sram_gates {
     replace_cell $gate $sram_gate_cell
     set macro [sta::sta_to_db_inst [get_property [get_pins $pin_name] instance]]
     set foot [expr {double([[$macro getBBox] yMin]) / $dbu - $macro_halo_y - 1.0}]
     lassign [location [get_pins $pin_name]] x y
     place_inst -name $gate -location [list $x $foot] -status PLACED
-    set net [nearest_in_time $main_timing [get_pins $gate/CLK] [expr {$sram_target - $sram_gate_delay}]]
-    connect_pin $net $gate/CLK
-    dict incr added_pins $net
+
+    set tap sram_clock_tap_$index
+    make_instance $tap $sram_tap_cell
+    make_net ${tap}_net
+    connect_pin ${tap}_net $tap/Y
+    connect_pin ${tap}_net $gate/CLK
+    [sta::sta_to_db_net [get_nets ${tap}_net]] setSigType CLOCK
+    dict set sram_taps $pin_name $tap
+    lappend sram_tap_cells $tap
+    set net [nearest_in_time $main_timing [get_pins $gate/CLK] [expr {$sram_target - $sram_gate_delay - $sram_tap_delay}] $tap]
+    hook_tap $tap $net
+    incr index
 }
 detailed_placement
 
-aim_gates $sram_gates $root_net $sram_target $sram_gate_candidates
+aim_gates $sram_gates $sram_taps $root_net $sram_target $sram_gate_candidates
 
-# the SRAM gates stay as built
-foreach name [dict values $sram_gates] { set_dont_touch [get_cells $name] }
+# the SRAM gates and their taps stay as built
+foreach name [concat [dict values $sram_gates] [dict values $sram_taps]] { set_dont_touch [get_cells $name] }
 
 # constraints against the built tree
 set ::clock_tree_built 1

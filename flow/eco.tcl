@@ -105,32 +105,21 @@ set nets_before [net_states]
 
 global_route -start_incremental
 
-# SRAM clocks aimed again
-# The clock tree stage hung each SRAM's clock gate on the tree by placement
-# parasitics. On the extracted layout a gate whose SRAM misses its aim,
-# sram_clock_advance ahead of the register mean at SS, by more than
-# clock_balance_tolerance moves to the tree net that comes nearest. The nets
-# that it leaves and joins are routed again below.
-set root_net [get_full_name [get_nets -of_objects [get_ports $core_clock_port]]]
+# SRAM clocks on the extracted layout
+# The clock tree stage hung each SRAM's gate and tap on the tree by placement
+# parasitics. Their arrivals against the aim, sram_clock_advance ahead of the
+# register mean at SS, are reported here and not moved again: a move would
+# take the tap to another driver and reroute clock nets of the finished tree.
 set latencies [dict values [register_latencies $core_clock_port ss]]
 set sram_target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $sram_clock_advance}]
-set main_timing [net_timing [buffer_tree $root_net]]
-set added_pins {}
 report_line [format "SRAM clock aim at SS: %.1f ps" $sram_target]
 foreach pin [all_registers -rise_clock $core_clock_port -clock_pins] {
     if {![is_hard_macro [get_property $pin instance]]} continue
     set gate [get_property [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]
-    set gate_name [get_full_name $gate]
+    set tap [get_property [lindex [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/CLK]] -filter "direction == output"] 0] instance]
     set error [expr {[clock_latency $core_clock_port $pin ss] - $sram_target}]
-    set input [get_full_name [get_nets -of_objects [get_pins $gate_name/CLK]]]
-    if {abs($error) > $clock_balance_tolerance && [dict exists $main_timing $input]} {
-        set required [expr {[lindex [dict get $main_timing $input] 0] - $error}]
-        unset_dont_touch $gate
-        move_pin $gate_name/CLK [nearest_in_time $main_timing [get_pins $gate_name/CLK] $required]
-        set_dont_touch $gate
-    }
-    report_line [format "  %s %+.1f ps from the aim, gate on %s" [get_full_name $pin] $error \
-        [get_full_name [get_nets -of_objects [get_pins $gate_name/CLK]]]]
+    report_line [format "  %s %+.1f ps from the aim, tap %s on %s" [get_full_name $pin] $error \
+        [get_full_name $tap] [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/A]]]]
 }
 
 # change list, then repair
