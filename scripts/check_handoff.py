@@ -8,7 +8,9 @@ import sys
 
 PORT_LINE = re.compile(r"^\s*(?P<direction>input|output|inout)\b(?P<rest>.*)$")
 RANGE = re.compile(r"\[(\d+):(\d+)\]")
-SOURCE_PERIOD = re.compile(r"^\s*set\s+(\w+)_period\s+(\S+)\s*$")
+SOURCE_SET = re.compile(r"^\s*set\s+(\w+)\s+(\S+)\s*$")
+SOURCE_INCLUDE = re.compile(r"^\s*source\s+\[file\s+join\s+\[file\s+dirname\s+\[info\s+script\]\]\s+(\S+)\]\s*$")
+SOURCE_CLOCK = re.compile(r"^\s*create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)\s")
 SOURCE_CASE = re.compile(r"^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\s}\]]+)\}?\]\s*$")
 CLOCK = re.compile(r"^create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)\s")
 PROPAGATED = re.compile(r"^set_propagated_clock\s+\[get_clocks\s+\{([^}]+)\}\]")
@@ -101,17 +103,37 @@ def read_back(sta, library, design, bits, log):
     return passed, f"{errors} errors, {warnings} warnings, {summary}"
 
 
+# The source constraints of a grade set its period and read the shared mode file, so
+# files read with source are followed, and a period given as a variable is resolved.
 def source_constraints(path):
+    variables = {}
     periods = {}
     cases = {}
-    with open(path) as handle:
-        for line in handle:
-            match = SOURCE_PERIOD.match(line)
-            if match:
-                periods[match[1]] = float(match[2])
-            match = SOURCE_CASE.match(line)
-            if match:
-                cases[match[2]] = match[1]
+
+    def value(text, where):
+        if not text.startswith("$"):
+            return text
+        if text[1:] not in variables:
+            raise ValueError(f"{where}: {text} is not set")
+        return variables[text[1:]]
+
+    def read(file):
+        with open(file) as handle:
+            for line in handle:
+                match = SOURCE_SET.match(line)
+                if match:
+                    variables[match[1]] = value(match[2], file)
+                match = SOURCE_INCLUDE.match(line)
+                if match:
+                    read(os.path.join(os.path.dirname(file), match[1]))
+                match = SOURCE_CLOCK.match(line)
+                if match:
+                    periods[match[1]] = float(value(match[2], file))
+                match = SOURCE_CASE.match(line)
+                if match:
+                    cases[match[2]] = match[1]
+
+    read(path)
     if not periods:
         raise ValueError(f"{path}: no clock period")
     return periods, cases
