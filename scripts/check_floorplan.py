@@ -416,8 +416,8 @@ class Netlist:
             if re.match(r"(BUF|INV|HB)", master_name):
                 net = self.net_of.get((driver[0], "A"))
                 continue
-            # a scan output's gate with scan_mode
-            if master_name.startswith("AND2") and self.drivers.get(self.net_of.get((driver[0], "B"))) == ("PIN", "scan_mode"):
+            # a scan output's gate with scan_mode, which may come through the port's buffer
+            if master_name.startswith("AND2") and self.driver_through_buffers(self.net_of.get((driver[0], "B"))) == ("PIN", "scan_mode"):
                 net = self.net_of.get((driver[0], "A"))
                 continue
             return driver
