@@ -4,6 +4,7 @@ import sys
 from collections import Counter
 
 CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(R|L|SL|SRAM))\s+\S", re.MULTILINE)
+PHYSICAL = re.compile(r"(FILLER|TAPCELL|DECAP)")
 
 
 def main():
@@ -14,7 +15,14 @@ def main():
 
     with open(args.netlist) as netlist:
         text = netlist.read()
-    flavors = Counter(match.group(2) for match in CELL.finditer(text))
+    # fill and tap cells carry no logic and are left out of the share
+    physical = Counter()
+    flavors = Counter()
+    for match in CELL.finditer(text):
+        if PHYSICAL.match(match.group(1)):
+            physical[match.group(2)] += 1
+        else:
+            flavors[match.group(2)] += 1
     total = sum(flavors.values())
     if total == 0:
         print(f"{args.netlist}: no ASAP7 standard cells found")
@@ -23,7 +31,8 @@ def main():
     share = 100.0 * flavors["SL"] / total
     counts = ", ".join(f"{flavor} {flavors[flavor]}" for flavor in ("R", "L", "SL", "SRAM") if flavors[flavor])
     verdict = "within" if share <= args.limit else "over"
-    print(f"{args.netlist}: {total} cells ({counts}); SLVT {share:.1f}%, {verdict} the limit of {args.limit:g}%")
+    left_out = f"; {sum(physical.values())} fill and tap cells left out" if physical else ""
+    print(f"{args.netlist}: {total} cells ({counts}){left_out}; SLVT {share:.1f}%, {verdict} the limit of {args.limit:g}%")
     return 0 if share <= args.limit else 1
 
 
