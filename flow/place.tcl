@@ -41,7 +41,9 @@ detailed_placement
 
 # Slew repair on a wide input net can leave some of its loads on the port
 # itself, beside the port's buffer. Those loads get a buffer of their own, so
-# that every input meets a buffer first.
+# that every input meets a buffer first, and it is kept from the later
+# stages' repair, which would otherwise remove it and hang the loads back on
+# the port.
 foreach port [get_ports -filter "direction == input"] {
     set net [get_nets -quiet -of_objects $port]
     if {$net eq "" || [get_full_name $port] in [list $core_clock $fabric_clock]} continue
@@ -50,7 +52,7 @@ foreach port [get_ports -filter "direction == input"] {
         if {![get_property [get_property $pin instance] is_buffer]} { lappend loads [get_full_name $pin] }
     }
     if {[llength $loads]} {
-        insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads -buffer_name port_load
+        set_dont_touch [insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads -buffer_name port_load]
         puts "[get_full_name $port]: [llength $loads] loads moved behind a buffer"
     }
 }
