@@ -11,7 +11,10 @@ review of the changed clock plan (one tree under a skew bound, no gate
 behind a gate, transition limits), worked against the requirements, the
 specification and the reports of run r14. P1 to P6 came from reading the
 per-instance power of the release 1.0 sign-off and the hold cell census of
-its layout (r17).
+its layout (r17). G1 to G5 came from a review of the 1.5 GHz speed grade,
+read against the budgets, release 1.1's records (r19), its constraints and
+the testbench; that review numbered them S1 to S5, and they are renamed here
+because S1 to S5 above are older.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +240,44 @@ its layout (r17).
      - low
      - The words are packed arrays.
      - rtl check of r19
+   * - G1
+     - The transition limits were constants (74 ps on clock paths, 185 ps on
+       data paths), read by the tree builder, the clock slew check and the
+       electrical check. At 666.67 ps the tree would have been built and
+       judged at 74 ps, and release 1.1's 73.0 ps SRAM gate input would pass.
+     - high
+     - Each grade's constraints set its functional period, and the limits
+       are a tenth and a quarter of it: 66.67 and 166.7 ps at 1.5 GHz.
+     - clock slew check and electrical check of r24
+   * - G2
+     - The testbench fixes the pixel latency at 7 cycles and the blank
+       schedule in cycles, so an added pipeline stage would fail it in both
+       grades and change the 1.35 GHz grade's latency.
+     - high
+     - The faster grade closes with the release 1.1 RTL, by synthesis,
+       placement and repair at its period alone (placed classes in r21); both
+       grades come from one RTL.
+     - testbench at both clocks (bench check of r23 and r24,
+       ``make bench-params`` of both grades)
+   * - G3
+     - The workload's activity came from a bench at 740.7 ps and the SRAMs'
+       stated power is a 1.35 GHz figure.
+     - medium
+     - The 1.5 GHz configuration runs the workload at 666.67 ps and takes
+       3.34 and 5.56 mW an SRAM; sequential and clock power is held to
+       17.8 mW.
+     - power check of r24
+   * - G4
+     - The SLVT share was measured on the synthesized netlist only, while
+       repair swaps thresholds after it.
+     - medium
+     - ``make signoff`` and ``make ci`` measure each grade's final netlist
+       (``scripts/slvt_share.py``).
+     - ``make signoff`` of r25 and CI
+   * - G5
+     - CI might have run fewer stages of the faster grade.
+     - medium
+     - ``make ci`` runs both grades through the ECO stage with the
+       floorplan, scan, early sign-off, router, slack, rail loop, SLVT and
+       equivalence checks, side by side.
+     - CI run of r25

@@ -2,17 +2,24 @@ Integration notes
 =================
 
 ``lpl`` is delivered as a hard macro for the timing controller's strip, with
-the scaler abutting its west edge and panel compensation its east edge. This
-note gives what the chip level needs beyond the ports and registers, which
-the Earwig-LPL interface describes.
+the scaler abutting its west edge and panel compensation its east edge, in
+two speed grades: ``core_clk`` at 1.35 GHz or at 1.5 GHz at SS. Both have the
+same ports, outline, pin edges, latency and register map. This note gives
+what the chip level needs beyond the ports and registers, which the
+Earwig-LPL interface describes. Figures of the 1.35 GHz grade are from the
+sign-off run r23 and its layout, those of the 1.5 GHz grade from r24.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/lpl/handoff/`` from the final
+``make handoff`` writes a grade's views into its ``handoff/`` folder
+(``build/lpl/`` for 1.35 GHz, ``build/lpl_1500/`` for 1.5 GHz) from the final
 database of the ECO stage, and ``scripts/check_handoff.py`` checks them (the
 abstract against the die and the ports, each Liberty view read back, each
-mode's constraints against their source).
+mode's constraints against their source). The files of the 1.35 GHz grade are
+named ``lpl*`` as below, those of the 1.5 GHz grade ``lpl_1500*`` in their
+place (``lpl_1500.gds``, ``lpl_1500_ss.lib`` and so on). The macro is
+``lpl`` in both.
 
 .. list-table::
    :header-rows: 1
@@ -56,132 +63,192 @@ pessimistic there.
 Placement and pins
 ------------------
 
-The die is 223.02 x 111.51 um. The video input pins are on the west edge and
-the video output pins on the east edge at the same heights, bit for bit, so
-the pixel bus passes straight through the strip. No pin is on the north edge.
-Positions are those of the release 1.1 layout (run r19), in um from the die's
-south-west corner.
+The die is 223.02 x 111.51 um in both grades. The video input pins are on
+the west edge and the video output pins on the east edge at the same heights,
+bit for bit, so the pixel bus passes straight through the strip. No pin is on
+the north edge. The south pins follow the placement of the logic that they
+serve, so their positions differ between the grades. Positions are in um
+from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - edge
-     - position
+     - 1.35 GHz
+     - 1.5 GHz
    * - ``vi_data``, ``vi_valid``, ``vi_sof``, ``vi_eol``, ``vi_eof``
      - west
+     - y 5.1 to 62.2
      - y 5.1 to 62.2
    * - ``vo_data``, ``vo_valid``, ``vo_sof``, ``vo_eol``, ``vo_eof``
      - east
      - y 5.1 to 62.2, each at the height of its ``vi_*`` bit
+     - the same
    * - ``core_clk``
      - south
      - x 103.5
+     - x 126.5
    * - ``hclk``, ``hresetn``, ``core_rst_n``
      - south
      - x 122.7 to 126.5
+     - x 111.9 to 119.6
    * - AHB-Lite (``haddr``, ``hwdata``, ``hrdata``, ``hsel``, ``htrans``,
        ``hwrite``, ``hsize``, ``hready``, ``hreadyout``, ``hresp``)
      - south
-     - x 123.7 to 136.0, among the clock and reset pins
-   * - ``scan_mode``, ``scan_en``, ``scan_out``
+     - x 123.7 to 136.0
+     - x 107.6 to 137.6
+   * - ``scan_mode``, ``scan_en``
      - south
-     - x 123.5, x 20.6, x 133.7 to 155.3
+     - x 123.5, x 20.6
+     - x 112.8, x 112.2
+   * - ``scan_out``
+     - south
+     - x 133.7 to 155.3
+     - x 171.4 to 173.1
    * - ``scan_in``
      - south
      - spread from x 0.7 to 221.8, each near the start of its chain
+     - the same
 
 Timing
 ------
 
 The pixel latency from the input port register to the output port register
-is 7 core cycles at every value of GAMMA_ENTRIES from 8 to 40, at 4.0 pixels
-per cycle (the testbench's workload run, r13, r15 and r19). The video ports are
-registered at the boundary: the block takes 300 ps of input delay and
-335 ps of output delay against ``core_clk`` at SS.
+is 7 core cycles in both grades, at every value of GAMMA_ENTRIES from 8 to 40,
+at 4.0 pixels per cycle (the testbench's workload run at each grade's clock,
+r23, r24 and ``make bench-params``). The video ports are registered at the
+boundary: the block takes 300 ps of input delay and 335 ps of output delay
+against ``core_clk`` at SS in both grades.
 
 The rail loop, the one-cycle update of the headroom counters from the rail
-grants, has +82.8 ps of setup slack into the counters and +335.1 ps out of
-them on the final layout at SS with extracted parasitics (r19).
+grants, has this setup slack on the final layout at SS with extracted
+parasitics (the flow's final report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - into the counters
+     - out of the counters
+   * - 1.35 GHz
+     - +74.4 ps
+     - +332.6 ps
+   * - 1.5 GHz
+     - +62.7 ps
+     - +259.8 ps
+
+The timing views leave out the port driving cell of the constraints
+(BUFx4), which the chip's own driver replaces. Without it, hold from the
+video inputs to the input registers reads +31.2, +14.0 and +3.9 ps at SS, TT
+and FF in the 1.35 GHz views, and -4.6, -1.3 and -1.6 ps in the 1.5 GHz
+views, whose input registers lie later on the tree. With the BUFx4 driver
+that the specification gives every input, the sign-off's hold is met in both
+grades. The chip level must keep at least the delay of that driver in front
+of the video inputs of the 1.5 GHz grade.
 
 Power
 -----
 
 VDD and VSS are the M9 straps, 1.6 um wide every 10.8 um, running north to
 south. The chip's grid should join every strap. With the testbench's
-workload (3 us of active video in a 512 x 32 frame) the sign-off counted
-57.9 mW and a static drop of 1.37% (9.6 mV) inside the block, so the chip's
-own grid has 1.63% of the 3% budget left above the block at that activity
-(r19).
+workload (about 3 us of active video in a 512 x 32 frame, at each grade's
+clock) the sign-off counted:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - mW
+     - 1.35 GHz, mW
+     - 1.5 GHz, mW
    * - SRAM macros
-     - 37.1
+     - @MACRO_1350@
+     - @MACRO_1500@
    * - sequential cells
-     - 9.0
+     - @SEQ_1350@
+     - @SEQ_1500@
    * - combinational cells
-     - 7.2
+     - @COMB_1350@
+     - @COMB_1500@
    * - clock network
-     - 4.5
+     - @CLK_1350@
+     - @CLK_1500@
    * - total
-     - 57.9
+     - @TOTAL_1350@
+     - @TOTAL_1500@
+   * - static drop inside the block
+     - @IR_1350@
+     - @IR_1500@
 
-The SRAM figure is each SRAM's typical Liberty power plus the 3 mW (zone
-bank) or 5 mW (gain bank) per instance that the requirements state, which
-alone give 34.0 mW of it; the figure, the total and the drop are therefore
+The chip's own grid has what is left of the 3% budget above the block at
+that activity. The SRAM figure is each SRAM's typical Liberty power plus the
+stated power per instance, 3 mW (zone bank) and 5 mW (gain bank) at
+1.35 GHz, scaled with the clock to 3.34 and 5.56 mW at 1.5 GHz, which alone
+give 34.0 and 37.8 mW of it; the figure, the total and the drop are therefore
 pessimistic estimates. Each SRAM is clocked through a gate on its chip
 enable, so its Liberty clock energy is drawn only in the cycles that access
-it (2.4% of active-video cycles on a zone bank, 15% on a gain bank). Of the
-total, the cells' and SRAMs' Liberty power is 14.3 mW internal, 8.2 mW
-switching and 1.4 mW leakage. Continuous 8K video draws more than the test
-frame, and the chip level should plan its share with that in mind.
+it. Continuous 8K video draws more than the test frame, and the chip level
+should plan its share with that in mind.
 
 Clocks and resets
 -----------------
 
-``core_clk`` (1.35 GHz) and ``hclk`` (200 MHz) are asynchronous. One tree
-from the ``core_clk`` port drives all registers and clock gates. The chip's
-clock budget should take these insertion delays to the registers, from the
-flow's final report on the extracted layout of r19. They count the port's
+``core_clk`` (1.35 or 1.5 GHz) and ``hclk`` (200 MHz) are asynchronous. One
+tree from the ``core_clk`` port drives all registers and clock gates. The
+chip's clock budget should take these insertion delays to the registers,
+from the flow's final report on the extracted layout. They count the port's
 driving cell of the constraints (BUFx4) and the 5% derate, and leave the
 SRAM clock pins out:
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - grade, corner
      - insertion, least to greatest
      - mean
      - range
-   * - SS
-     - 218.2 to 254.6 ps
-     - 230.9 ps
-     - 36.5 ps
-   * - TT
-     - 158.7 to 182.8 ps
-     - 167.3 ps
-     - 24.1 ps
-   * - FF
-     - 124.0 to 143.5 ps
-     - 132.7 ps
-     - 19.5 ps
+   * - 1.35 GHz, SS
+     - 214.2 to 247.7 ps
+     - 227.7 ps
+     - 33.5 ps
+   * - 1.35 GHz, TT
+     - 155.8 to 176.9 ps
+     - 164.6 ps
+     - 21.1 ps
+   * - 1.35 GHz, FF
+     - 122.6 to 138.8 ps
+     - 130.1 ps
+     - 16.3 ps
+   * - 1.5 GHz, SS
+     - 215.1 to 240.7 ps
+     - 226.3 ps
+     - 25.5 ps
+   * - 1.5 GHz, TT
+     - 154.7 to 173.6 ps
+     - 163.2 ps
+     - 18.9 ps
+   * - 1.5 GHz, FF
+     - 120.4 to 137.6 ps
+     - 129.0 ps
+     - 17.3 ps
 
 The timing views give the clock tree's own delay, without a driving cell and
 without derate, as the least and greatest clock tree path from the
-``core_clk`` pin. At the smallest input slew of their tables these are 165.6
-and 243.2 ps (SS), 124.4 and 176.5 ps (TT) and 102.5 and 139.3 ps (FF); the
-least is an SRAM clock pin. The video port registers lie within 12.3 ps of
-the register mean at every corner, so the abutting blocks can budget against
-one latency. The SRAM clock pins are clocked ahead of the registers on
-purpose, through a clock gate each, aimed at 30 ps at SS on the extracted
-layout, and read 11.0 to 38.6 ps ahead at SS and 3.5 to 18.0 ps ahead at FF.
-``hclk`` reaches its registers in 49 to 60 ps at SS in the flow's report.
-The clock path transition limit is 74 ps; the slowest pin of the trees read
-73.0 ps at SS, at the clock input of an SRAM's gate (r19).
+``core_clk`` pin. At the smallest input slew of their tables these are 124.4
+and 236.5 ps (SS), 92.9 and 170.4 ps (TT) and 75.3 and 135.7 ps (FF) in the
+1.35 GHz grade, and 135.8 and 226.8 ps (SS), 102.0 and 166.4 ps (TT) and
+83.7 and 133.5 ps (FF) in the 1.5 GHz grade; the least is an SRAM clock pin.
+The video port registers lie within 8.9 ps of the register mean at every
+corner, so the abutting blocks can budget against one latency.
+
+The SRAM clock pins are clocked through a clock gate each, driven by a tap
+buffer beside a tree driver, and aimed at 30 ps ahead of the register mean
+at SS. They read -80.3 to +9.8 ps at SS and -44.8 to +8.9 ps at FF in the 1.35 GHz grade and -61.1 to +6.3 ps at SS and -33.4 to +8.8 ps at FF in the
+1.5 GHz grade (negative is ahead). ``hclk`` reaches its registers in 49 to
+61 ps at SS in the 1.35 GHz grade and 66 to 79 ps in the 1.5 GHz grade, in
+the flow's report. The clock path transition limit is a tenth of the grade's
+period, 74.07 and 66.67 ps; the slowest pin of the trees reads 68.5 ps
+and 56.6 ps at SS.
 
 Both resets may be asserted at any time and must be held low for at least
 20 ns. ``hresetn`` must be released synchronously to ``hclk``.
@@ -200,7 +267,8 @@ Timing scan shift
 -----------------
 
 The chip times scan shift with the abstract, netlist and parasitics of the
-functional mode, the shift timing views and ``lpl_shift.sdc``. ``make
+functional mode, the shift timing views and ``lpl_shift.sdc`` (or
+``lpl_1500_shift.sdc``). ``make
 handoff`` writes the shift views and constraints from the final layout as it
 writes the functional ones: each corner in a session of its own, the
 constraints read over the extracted layout with propagated clocks and without
@@ -215,7 +283,7 @@ they hold ``scan_out`` at 0 and carry no arc on ``scan_en``.
      - functional period
      - shift period
    * - ``core_clk``
-     - 740.7 ps
+     - 740.7 ps (1.35 GHz), 666.67 ps (1.5 GHz)
      - 10 ns
    * - ``hclk``
      - 5 ns
@@ -248,9 +316,10 @@ name as a reference register.
      - ``hclk``
      - output, 0 to 2,500 ps
 
-Setup has over 7 ns of slack on every chain port at every corner. Hold is
-tight at the chain inputs: without a port driver the worst hold slack from a
-``scan_in`` port is +14.9 ps at SS, +7.0 ps at TT and +1.6 ps at FF (the
-hand-off sessions of r19). The chip's own driver and wire add delay to that
-path, and the chip level must check hold at the scan inputs with them in
-place.
+Setup has over 7 ns of slack on every chain port at every corner in both
+grades. Hold is tight at the chain inputs: without a port driver the worst
+hold slack from a ``scan_in`` port is +9.2 ps at SS, +5.6 ps at TT and
++2.7 ps at FF in the 1.35 GHz grade, and +10.4, +5.8 and +1.8 ps in the
+1.5 GHz grade (the hand-off sessions of r23 and r24). The chip's own driver
+and wire add delay to that path, and the chip level must check hold at the
+scan inputs with them in place.

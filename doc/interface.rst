@@ -23,7 +23,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 1.35 GHz
+     - core clock, 1.35 GHz or 1.5 GHz by grade
    * - ``core_rst_n``
      - in
      - 1

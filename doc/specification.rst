@@ -8,8 +8,9 @@ pixels per core cycle, estimates the panel current drawn in each zone of a
 gain per zone under a global current limit and eight rail limits. Every output
 pixel is multiplied by a gain interpolated bilinearly from the zone gains.
 
-The block is one flat hard macro in ASAP7, closed at 1.35 GHz at the slow
-corner (SS, 0.63 V, 100 C) with hold also checked at the fast corner. Ports,
+The block is one flat hard macro in ASAP7, built in two speed grades from the
+same RTL: 1.35 GHz and 1.5 GHz at the slow corner (SS, 0.63 V, 100 C), with
+hold also checked at the fast corner. Ports,
 registers and the outcome of every access are given in the interface
 description (Earwig-LPL interface). This document gives the function, the
 number formats, the pipeline, the vertical blank sequence, the memories, the
@@ -506,6 +507,36 @@ a commit. The bus staging, decode, read and response words have a gate each,
 opened in the cycle that loads them. Every gate is open during a core reset,
 so that the synchronous reset reaches its registers.
 
+Speed grades
+------------
+
+The two grades share the RTL, the cycle behaviour (pixel latency, the blank
+schedule in cycles, the rail loop in one cycle), the ports, the port budgets,
+the frozen outline and the floorplan. They differ in the functional
+``core_clk`` period and what follows from it: the constraints, the synthesis
+target, the placement and clock tree built for that period, the transition
+limits, and the stated SRAM power, which scales with the clock (3.34 mW for a
+256x32 bank and 5.56 mW for a 256x64 bank at 1.5 GHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``core_clk`` in ``func``
+     - constraints
+     - hand-off views
+   * - 1.35 GHz
+     - 740.7 ps
+     - ``constraints/lpl_func.sdc``, ``constraints/lpl_shift.sdc``
+     - ``lpl.*``
+   * - 1.5 GHz
+     - 666.67 ps
+     - ``constraints/lpl_1500_func.sdc``, ``constraints/lpl_1500_shift.sdc``
+     - ``lpl_1500.*``
+
+Each grade's constraint files set its functional period and read the shared
+mode constraints, so the two grades cannot drift apart in anything else.
+
 Clocks, resets and modes
 ------------------------
 
@@ -518,7 +549,7 @@ Clocks, resets and modes
      - uncertainty (setup, hold)
      - domain
    * - ``core_clk``
-     - 740.7 ps
+     - 740.7 ps (1.35 GHz grade), 666.67 ps (1.5 GHz grade)
      - 10 ns
      - 20 ps, 8 ps
      - pixel path, tables, allocator, memories
@@ -556,8 +587,8 @@ A fabric reset alone resets the slave. The core keeps its settings and keeps
 processing video. A write in flight when ``hresetn`` is asserted may or may
 not take effect.
 
-Each reset must be held low for at least 20 ns (four ``hclk`` periods and 27
-``core_clk`` periods at the functional frequencies). That covers both
+Each reset must be held low for at least 20 ns (four ``hclk`` periods, and 27
+``core_clk`` periods at 1.35 GHz or 30 at 1.5 GHz). That covers both
 synchronizers and clears both sides of the request and response handshake.
 
 Modes
@@ -583,6 +614,14 @@ utilization of cells and macros. At the synthesis of r07 (GAMMA_ENTRIES = 32)
 the cells take 10,855 um2 with every flop counted as its scan flop, and the
 ten macros 4,213 um2, so the core is 23,915 um2: 218.70 x 109.35 um, inside a
 die of 223.02 x 111.51 um.
+
+The plan expected about 80,000 placed cells at GAMMA_ENTRIES = 32, from an
+estimate of 15,000 scan flops and 65,000 other cells. The block as built
+places about 68,000 (67,761 in the 1.35 GHz grade of release 1.1, run r19,
+from 58,291 synthesized cells), because its logic maps into fewer cells than
+estimated and few hold and repair cells remain. GAMMA_ENTRIES stays at the
+planned 32: the size is what the function needs, with no cell added to reach
+the estimate and none of the function taken out.
 
 .. list-table::
    :header-rows: 1
@@ -638,14 +677,22 @@ delay must lie within a range of 60 ps at the slow corner, and the input and
 output port registers within 30 ps of the mean arrival. The tree is built with a skew bound of 40 ps,
 leaving the rest for legalization and routing.
 
-The clock path transition limit is a tenth of the ``core_clk`` period (74 ps)
-and the data path limit a quarter (185 ps), in both modes. The tree is built to
-the clock limit at the slow corner, and the clock slew is read on the final
-layout at every pin of the tree in both modes and at every corner.
+The clock path transition limit is a tenth of the grade's functional
+``core_clk`` period and the data path limit a quarter, in both modes, since
+the shift period would allow far slower edges than the functional clock
+tolerates. That is 74.07 ps and 185.2 ps in the 1.35 GHz grade and 66.67 ps
+and 166.7 ps in the 1.5 GHz grade. The tree is built to the clock limit at the
+slow corner, and the clock slew is read on the final layout at every pin of
+the tree in both modes and at every corner.
 
 The SRAMs' clock pins hang on the register tree through their own clock
-gates, about 30 ps ahead of the register mean at the slow corner, and not on a
-separate macro tree. Each gate stands at its SRAM's clock pin and takes the
-tree net that brings the pin nearest that aim. Their
-offset is reported apart from the registers' range. ``hclk`` has its own small
-tree in the fabric domain.
+gates, aimed about 30 ps ahead of the register mean at the slow corner, and
+not on a separate macro tree. An SRAM's clock pin lies at the top of its pin
+edge, 42 um above the rows under the macro row, where the tree ends. Its gate
+stands in those rows at the foot of the channel and drives the channel up to
+the pin alone. The gate takes a tree net whose driver lies within 40 um of it,
+so that no clock pin hangs on a long branch of a shared net, and of those the
+net that brings the SRAM nearest its aim. Where no net within reach meets the
+aim, the SRAM clock lands later than aimed, which costs hold buffers at its
+inputs rather than slew. The SRAMs' offsets are reported apart from the
+registers' range. ``hclk`` has its own small tree in the fabric domain.

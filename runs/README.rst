@@ -1,8 +1,10 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of the last recorded sign-off run; the
-sign-off command writes it with ``--record`` and compares later runs with it.
+``signoff.csv`` holds the main figures of the last recorded sign-off run of
+each grade (rows ``lpl`` for 1.35 GHz and ``lpl_1500`` for 1.5 GHz); the
+sign-off command writes them with ``--record`` and compares later runs with
+them.
 
 Each row is one run of the flow or of the sign-off command. The records named
 in the last column give the failing paths or report lines, the diagnosis and
@@ -223,3 +225,25 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 11,469 (cells), 23,915 (core)
      - r20-release
+   * - r21
+     - 32
+     - placement of the 1.5 GHz grade, release 1.1 RTL, paths by class
+     - +22.0 (placement, ideal clocks)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 23,915 (core)
+     - r21-timing-plan-1500
+   * - r22
+     - 32
+     - both grades to the ECO stage and clock slew check; port buffers, SRAM
+       clock hookup (three attempts), change list, SLVT count
+     - +21.0 (1.35 GHz, flow), +18.9 (1.5 GHz, flow)
+     - 0
+     - +5.0, +3.8 (flow)
+     - 0
+     - 0 (router)
+     - 23,915 (core)
+     - r22-grade-layouts
+
