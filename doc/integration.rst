@@ -162,23 +162,23 @@ clock) the sign-off counted:
      - 1.35 GHz, mW
      - 1.5 GHz, mW
    * - SRAM macros
-     - @MACRO_1350@
-     - @MACRO_1500@
+     - 37.1
+     - 41.2
    * - sequential cells
-     - @SEQ_1350@
-     - @SEQ_1500@
+     - 9.0
+     - 10.0
    * - combinational cells
-     - @COMB_1350@
-     - @COMB_1500@
+     - 7.2
+     - 8.6
    * - clock network
-     - @CLK_1350@
-     - @CLK_1500@
+     - 4.3
+     - 5.0
    * - total
-     - @TOTAL_1350@
-     - @TOTAL_1500@
+     - 57.6
+     - 64.7
    * - static drop inside the block
-     - @IR_1350@
-     - @IR_1500@
+     - 1.37% (9.6 mV)
+     - 1.52% (10.6 mV)
 
 The chip's own grid has what is left of the 3% budget above the block at
 that activity. The SRAM figure is each SRAM's typical Liberty power plus the

@@ -617,8 +617,9 @@ die of 223.02 x 111.51 um.
 
 The plan expected about 80,000 placed cells at GAMMA_ENTRIES = 32, from an
 estimate of 15,000 scan flops and 65,000 other cells. The block as built
-places about 68,000 (67,761 in the 1.35 GHz grade of release 1.1, run r19,
-from 58,291 synthesized cells), because its logic maps into fewer cells than
+places about 68,000 in the 1.35 GHz grade (67,610 at run r23, from 58,291
+synthesized cells) and about 71,000 in the 1.5 GHz grade (70,789 at r24, from
+60,406), because its logic maps into fewer cells than
 estimated and few hold and repair cells remain. GAMMA_ENTRIES stays at the
 planned 32: the size is what the function needs, with no cell added to reach
 the estimate and none of the function taken out.

@@ -246,4 +246,23 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (router)
      - 23,915 (core)
      - r22-grade-layouts
-
+   * - r23
+     - 32
+     - sign-off with record, 1.35 GHz grade of release 1.2
+     - +26.4
+     - 0
+     - +3.6
+     - 0
+     - 0 (deck)
+     - 11,457 (cells), 23,915 (core)
+     - r23-signoff-1350
+   * - r24
+     - 32
+     - sign-off with record, 1.5 GHz grade of release 1.2
+     - +23.5
+     - 0
+     - +3.6
+     - 0
+     - 0 (deck)
+     - 11,657 (cells), 23,915 (core)
+     - r24-signoff-1500

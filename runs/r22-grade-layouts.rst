@@ -1,5 +1,5 @@
 r22: first layouts of both grades
-================================
+=================================
 
 Both grades were taken through the ECO stage and the clock slew check from
 the release 1.1 RTL, each with the constraints of its own period (commits
