@@ -266,3 +266,14 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 11,657 (cells), 23,915 (core)
      - r24-signoff-1500
+   * - r25
+     - 32
+     - make signoff from a clean checkout of release 1.2, both grades,
+       release bars; CI of the same commit
+     - +26.4, +23.5
+     - 0
+     - +3.6, +3.6
+     - 0
+     - 0 (deck)
+     - 11,457 and 11,657 (cells), 23,915 (core)
+     - r25-release
