@@ -21,8 +21,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
-# first placement, then the scan chains by location
+# first placement, then the spare cells and the scan chains by location
 global_placement -timing_driven -density $place_density
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] stitch.tcl]
 global_connect
 

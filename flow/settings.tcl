@@ -92,3 +92,28 @@ set place_density 0.70
 set clock_wire_layer M5
 set rail_loop_pattern {u_alloc.headroom*}
 set report_path_count 20
+
+# spare cells
+# Clusters stand on a grid of spare_pitch, at every point over a control unit and every second
+# point over a datapath unit. A point whose pitch square holds fewer than spare_min_cells unit
+# cells has no logic to change and gets none. A cell is within one pitch of a full grid and of
+# the checkerboard, Manhattan, so the reach limits allow for one point missing beside it (under
+# a macro halo or at the core edge), and half a pitch more on the checkerboard.
+set spare_mix {
+  sdf   SDFHx1_ASAP7_75t_R  2
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2  NOR2x1_ASAP7_75t_R  2
+  inv   INVx1_ASAP7_75t_R   2
+  aoi22 AOI22x1_ASAP7_75t_R 2
+  oai21 OAI21x1_ASAP7_75t_R 1
+  xor2  XOR2x1_ASAP7_75t_R  1
+  buf   BUFx2_ASAP7_75t_R   1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_control_units {u_regs u_ahb u_alloc u_rate}
+set spare_datapath_units {u_estimator u_zone_acc u_upsample u_gain}
+set spare_pitch 12.0
+set spare_min_cells 40
+set spare_clusters 70
+set spare_reach_control_um [expr {2 * $spare_pitch}]
+set spare_reach_datapath_um [expr {2.5 * $spare_pitch}]

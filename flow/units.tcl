@@ -12,6 +12,9 @@ proc instance_group {inst} {
     return physical
   }
   set name [$inst getName]
+  if {[string match spare_* $name]} {
+    return spare
+  }
   if {[string match ICG* [$master getName]] || [regexp {^(clkbuf_|core_clk_|clockgate)|_macro_clock$} $name]} {
     return clock
   }

@@ -20,8 +20,11 @@ M4_PITCH = 0.048
 SETTING_NAMES = [
     "core_utilization", "core_aspect", "macro_halo_x", "macro_halo_y", "min_routing_layer",
     "max_routing_layer", "scan_chain_count", "fabric_clock", "synchronizer_first_stage",
-    "tech_lef", "cell_lefs", "platform_dir", "macro_masters",
+    "tech_lef", "cell_lefs", "platform_dir", "macro_masters", "spare_tie_cell", "spare_pitch",
+    "spare_clusters", "spare_reach_control_um", "spare_reach_datapath_um",
 ]
+# lists whose line breaks are joined, since each setting is read back as one line
+LIST_SETTING_NAMES = ["spare_mix", "spare_control_units", "spare_datapath_units"]
 
 
 class CheckError(Exception):
@@ -32,9 +35,11 @@ def read_settings(path):
     if not os.path.isfile(path):
         raise CheckError(f"cannot read settings {path}")
     names = " ".join(SETTING_NAMES)
+    lists = " ".join(LIST_SETTING_NAMES)
     script = (
         f"source {{{os.path.abspath(path)}}}\n"
         f"foreach name {{{names}}} {{ puts \"$name\\t[set $name]\" }}\n"
+        f"foreach name {{{lists}}} {{ puts \"$name\\t[join [set $name]]\" }}\n"
     )
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=False)
     if result.returncode != 0:
@@ -43,7 +48,7 @@ def read_settings(path):
     for line in result.stdout.splitlines():
         name, _, value = line.partition("\t")
         settings[name] = value
-    missing = [name for name in SETTING_NAMES if name not in settings]
+    missing = [name for name in SETTING_NAMES + LIST_SETTING_NAMES if name not in settings]
     if missing:
         raise CheckError(f"settings lack {', '.join(missing)} {result.stderr.strip()}")
     return settings
@@ -413,7 +418,7 @@ class Netlist:
             if driver is None or driver[0] == "PIN":
                 return driver
             master_name = self.master(driver[0])["name"]
-            if re.match(r"(BUF|INV|HB)", master_name):
+            if re.match(r"(BUF|INV|HB|CKINV)", master_name):
                 net = self.net_of.get((driver[0], "A"))
                 continue
             # a scan output's gate with scan_mode, which may come through the port's buffer
@@ -488,6 +493,193 @@ def check_scan(report, design, masters, settings):
     report.check("scan chains", problems,
                  f"{len(seen)} flops, core chains {min(core_lengths)} to {max(core_lengths)}, "
                  f"chain {SCAN_CHAINS - 1} {lengths[-1]} {FABRIC_CLOCK} flops")
+    return seen
+
+
+def component_centre(component, masters):
+    box = component_box(component, masters)
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def percentile_95(values):
+    ordered = sorted(values)
+    return ordered[max(0, -(-95 * len(ordered) // 100) - 1)]
+
+
+def check_spares(report, design, masters, settings, chained):
+    netlist = Netlist(design, masters)
+    words = settings["spare_mix"].split()
+    mix = {words[i]: (words[i + 1], int(words[i + 2])) for i in range(0, len(words), 3)}
+    control = settings["spare_control_units"].split()
+    datapath = settings["spare_datapath_units"].split()
+    tie_master = settings["spare_tie_cell"]
+    pitch = float(settings["spare_pitch"])
+    name_pattern = re.compile(rf"^spare_([a-z_]+)_(\d{{2,}})_(?:({'|'.join(mix)})_(\d+)|tielo)$")
+
+    # clusters by name
+    clusters = {}
+    problems = []
+    for name, component in design["components"].items():
+        if not name.startswith("spare_"):
+            continue
+        match = name_pattern.match(name)
+        if not match:
+            problems.append(f"{name} is not named as a spare of a known type")
+            continue
+        unit, number, kind, index = match.groups()
+        if f"u_{unit}" not in control + datapath:
+            problems.append(f"{name} names no unit")
+        cluster = clusters.setdefault(f"spare_{unit}_{number}", {"unit": f"u_{unit}", "cells": {}})
+        cluster["cells"][name] = (kind or "tielo", int(index) if index else 0)
+    planned = int(settings["spare_clusters"])
+    if len(clusters) < planned:
+        problems.append(f"{len(clusters)} clusters, {planned} planned")
+    by_unit = {}
+    for cluster in clusters.values():
+        by_unit[cluster["unit"]] = by_unit.get(cluster["unit"], 0) + 1
+    report.check("spare clusters", problems,
+                 f"{len(clusters)} (planned {planned}): " + ", ".join(f"{u} {by_unit[u]}" for u in control + datapath if u in by_unit))
+    none = ["no spare cluster to check"] if not clusters else []
+
+    # full mix in every cluster
+    problems = list(none)
+    for prefix, cluster in sorted(clusters.items(), key=lambda item: natural_key(item[0])):
+        expected = {f"{prefix}_{kind}_{k}": master for kind, (master, count) in mix.items() for k in range(count)}
+        expected[f"{prefix}_tielo"] = tie_master
+        for name, master in expected.items():
+            component = design["components"].get(name)
+            if component is None:
+                problems.append(f"{prefix} lacks {name}")
+            elif component["master"] != master:
+                problems.append(f"{name} is {component['master']}, not {master}")
+        for name in sorted(set(cluster["cells"]) - set(expected)):
+            problems.append(f"{prefix} has an extra cell {name}")
+    sizes = [masters[design["components"][name]["master"]]["size"] for cluster in clusters.values()
+             for name in cluster["cells"] if name in design["components"]]
+    area = sum(width * height for width, height in sizes)
+    count = sum(len(cluster["cells"]) for cluster in clusters.values())
+    report.check("spare cluster mix", problems, f"{count} cells, {area:.1f} um2")
+
+    # every gate input and flop D on the cluster's tie net, outputs open
+    problems = list(none)
+    for prefix, cluster in clusters.items():
+        tie_net = netlist.net_of.get((f"{prefix}_tielo", "L"))
+        if tie_net is None:
+            problems.append(f"{prefix}_tielo drives no net")
+            continue
+        for name, (kind, _) in cluster["cells"].items():
+            if kind == "tielo" or name not in design["components"]:
+                continue
+            pins = netlist.master(name)["pins"]
+            inputs = ["D"] if kind == "sdf" else [p for p, d in pins.items()
+                                                  if d["direction"] == "INPUT" and d["use"] not in ("POWER", "GROUND")]
+            for pin in inputs:
+                net = netlist.net_of.get((name, pin))
+                if net != tie_net:
+                    problems.append(f"{name}/{pin} is {'on ' + net if net else 'open'}, not on {tie_net}")
+            if kind != "sdf":
+                for pin, data in pins.items():
+                    net = netlist.net_of.get((name, pin))
+                    if data["direction"] == "OUTPUT" and net is not None and len(design["nets"][net]["connections"]) > 1:
+                        problems.append(f"{name}/{pin} drives {net}")
+        for inst, pin in design["nets"][tie_net]["connections"]:
+            if inst not in cluster["cells"]:
+                problems.append(f"{tie_net} reaches {inst}/{pin} outside the cluster")
+    report.check("spare inputs tied low", problems)
+
+    # fixed, and each cluster within half a pitch of its middle
+    problems = list(none)
+    for prefix, cluster in clusters.items():
+        places = {}
+        for name in cluster["cells"]:
+            component = design["components"].get(name)
+            if component is None:
+                continue
+            if component.get("status") != "FIXED":
+                problems.append(f"{name} is {component.get('status', 'not placed')}, not FIXED")
+            places[name] = component_centre(component, masters)
+        if not places:
+            continue
+        xs = sorted(x for x, _ in places.values())
+        ys = sorted(y for _, y in places.values())
+        middle = (xs[len(xs) // 2], ys[len(ys) // 2])
+        for name, (x, y) in places.items():
+            distance = abs(x - middle[0]) + abs(y - middle[1])
+            if distance > pitch / 2:
+                problems.append(f"{name} lies {distance:.1f} um from the middle of {prefix}")
+    report.check("spare placement", problems, f"FIXED, each cluster within {pitch / 2:.1f} um of its middle")
+
+    # flops: ungated core clock, on a chain
+    problems = list(none)
+    flops = [name for cluster in clusters.values() for name, (kind, _) in cluster["cells"].items()
+             if kind == "sdf" and name in design["components"]]
+    for name in flops:
+        clock = netlist.clock_port(name)
+        if clock != CORE_CLOCK:
+            problems.append(f"{name} is clocked from {clock or 'no port'}")
+        else:
+            path = []
+            net = netlist.net_of.get((name, "CLK"))
+            for _ in range(256):
+                driver = netlist.drivers.get(net)
+                if driver is None or driver[0] == "PIN":
+                    break
+                path.append(netlist.master(driver[0])["name"])
+                net = netlist.net_of.get((driver[0], "CLK")) or netlist.net_of.get((driver[0], "A"))
+            gates = [master for master in path if not re.match(r"(BUF|INV|HB|CKINV)", master)]
+            if gates:
+                problems.append(f"{name} is clocked through {gates[0]}")
+        if netlist.driver_through_buffers(netlist.net_of.get((name, "SE"))) != ("PIN", "scan_en"):
+            problems.append(f"{name}/SE is not driven from scan_en")
+        if netlist.drivers.get(netlist.net_of.get((name, "SI"))) is None:
+            problems.append(f"{name}/SI is not driven")
+        if name not in chained:
+            problems.append(f"{name} is on no scan chain")
+    report.check("spare flops on core_clk and the chains", problems, f"{len(flops)} flops")
+
+    # reach of each type
+    # The DEF gives a unit only to the cells that keep its name (registers, clock gates and
+    # ties), so the reach is taken from those; the numbered logic lies among them.
+    spares = {}
+    for prefix, cluster in clusters.items():
+        for name, (kind, _) in cluster["cells"].items():
+            if name in design["components"]:
+                spares.setdefault(prefix, {}).setdefault(kind, []).append(component_centre(design["components"][name], masters))
+    centres = {}
+    for prefix, kinds in spares.items():
+        places = [place for group in kinds.values() for place in group]
+        centres[prefix] = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+    span = max((abs(x - centres[p][0]) + abs(y - centres[p][1]) for p, kinds in spares.items()
+                for group in kinds.values() for x, y in group), default=0.0)
+    kinds = list(mix) + ["tielo"]
+    limits = {"control": float(settings["spare_reach_control_um"]), "datapath": float(settings["spare_reach_datapath_um"])}
+    problems = list(none)
+    details = []
+    for unit in control + datapath if centres else []:
+        cells = [component_centre(c, masters) for n, c in design["components"].items()
+                 if n.startswith(unit + ".") and masters[c["master"]]["class"] == "CORE" and c["placed"]]
+        if not cells:
+            problems.append(f"{unit} has no placed cells")
+            continue
+        nearest = {kind: [] for kind in kinds}
+        for x, y in cells:
+            distances = [(abs(x - cx) + abs(y - cy), prefix) for prefix, (cx, cy) in centres.items()]
+            closest = min(distances)[0]
+            candidates = [prefix for distance, prefix in distances if distance <= closest + 2 * span]
+            for kind in kinds:
+                nearest[kind].append(min((abs(x - sx) + abs(y - sy) for prefix in candidates
+                                          for sx, sy in spares[prefix].get(kind, [])), default=float("inf")))
+        unit_class = "control" if unit in control else "datapath"
+        largest = max(max(values) for values in nearest.values())
+        worst_kind = max(kinds, key=lambda kind: max(nearest[kind]))
+        upper = max(percentile_95(values) for values in nearest.values())
+        details.append(f"{unit} {largest:.1f}/{upper:.1f}")
+        if largest > limits[unit_class]:
+            problems.append(f"{unit} ({unit_class}) has a cell {largest:.1f} um from the nearest {worst_kind}, "
+                            f"limit {limits[unit_class]:.1f}")
+    report.check("spare reach", problems,
+                 f"largest/95th percentile um over the types, limits {limits['control']:.1f} control, "
+                 f"{limits['datapath']:.1f} datapath: " + ", ".join(details))
 
 
 def check_layers(report, design, settings):
@@ -530,7 +722,8 @@ def main():
     check_keepouts(report, placed, masters, settings, macros)
     check_orientation(report, placed, masters, macros)
     check_pins(report, placed)
-    check_scan(report, placed, masters, settings)
+    chained = check_scan(report, placed, masters, settings)
+    check_spares(report, placed, masters, settings, chained)
     check_layers(report, placed, settings)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
