@@ -24,7 +24,7 @@ LAYOUT_SETTINGS := THREADS=$(LAYOUT_THREADS) NETLIST=$(LAYOUT_NETLIST) SYNTH=$(S
 FLOORPLAN_INPUTS := tools/layout.mk flow/settings.tcl flow/floorplan.tcl flow/scan.tcl
 FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS))
 PDN_HASH := $(call content_hash,flow/pdn.tcl,FLOORPLAN=$(FLOORPLAN_HASH))
-PLACE_INPUTS := flow/place.tcl flow/stitch.tcl flow/path_classes.tcl $(LAYOUT_SDC) $(SHIFT_SDC) constraints/lpl_func_mode.sdc constraints/lpl_shift_mode.sdc constraints/lpl_common.sdc /opt/signoff/sdc.tcl
+PLACE_INPUTS := flow/place.tcl flow/spares.tcl flow/units.tcl flow/stitch.tcl flow/path_classes.tcl $(LAYOUT_SDC) $(SHIFT_SDC) constraints/lpl_func_mode.sdc constraints/lpl_shift_mode.sdc constraints/lpl_common.sdc /opt/signoff/sdc.tcl
 PLACE_HASH := $(call content_hash,$(PLACE_INPUTS),PDN=$(PDN_HASH) SDC=$(LAYOUT_SDC) GRADE=$(LAYOUT_GRADE))
 PICTURE_HASH := $(call content_hash,flow/place_picture.tcl flow/units.tcl flow/settings.tcl,PLACE=$(PLACE_HASH) $(shell $(OPENROAD) -version))
 
