@@ -107,7 +107,10 @@ def main():
             continue
         clock = next((name for name, figures in ports.items() if figures == pin), args.clocks[0])
         domains[clock] += 1
-        unit = instance.split(".", 1)[0] if "." in instance else "top"
+        if instance.startswith("spare_"):
+            unit = "spare"
+        else:
+            unit = instance.split(".", 1)[0] if "." in instance else "top"
         row = units.setdefault(unit, [0, 0, 0.0, 0.0])
         row[0] += 1
         row[1] += pin[0] > args.threshold * ports[clock][0]
