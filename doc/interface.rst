@@ -141,11 +141,13 @@ Configuration and commit).
      - meaning
    * - 0x000
      - CTRL
-     - 0 ENABLE, 1 UPDATE
-     - ENABLE RW, UPDATE write 1 to set
+     - 0 ENABLE, 1 UPDATE, 2 FAST_FALL (changed design only)
+     - ENABLE and FAST_FALL RW, UPDATE write 1 to set
      - 0
      - ENABLE 0 sends every code out unchanged; UPDATE requests a commit at the
-       next start of frame and reads 1 until then
+       next start of frame and reads 1 until then; FAST_FALL 1 lets a zone's
+       gain fall to its target in one frame (Earwig-LPL specification, Rate
+       limit)
    * - 0x004
      - STATUS
      - 0 OVERRUN, 1 LONG_LINE, 2 EXTRA_LINES, 3 READY
@@ -255,6 +257,15 @@ Requests that meet
    * - UPDATE written in the cycle of a commit
      - the commit happens; UPDATE is set again and commits at the next start
        of frame
+   * - FAST_FALL and UPDATE written in the same CTRL write (changed design)
+     - FAST_FALL is in that commit, as ENABLE is
+   * - FAST_FALL written in the core cycle of a commit (changed design)
+     - the commit takes the old FAST_FALL; the new one reads back at once and
+       waits for the next commit
+   * - FAST_FALL changed between frames without UPDATE (changed design)
+     - reads back the new value; the rate limiter keeps the committed one
+   * - core reset (changed design)
+     - both copies of FAST_FALL clear; the fabric reset alone leaves them
    * - STATUS write 1 to clear and the event in the same cycle
      - the event wins; the bit stays 1
    * - start of frame before the blank sequence ends

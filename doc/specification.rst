@@ -298,6 +298,18 @@ The rate limiter moves the stored gain ``g`` of the zone toward the target::
 
 and stores it with the written flag set.
 
+In the changed design of release 1.3, CTRL bit 2 (FAST_FALL) is a setting that
+commits with the others. With the active FAST_FALL at 1, a gain above its
+target falls to the target at once, and a rise is still limited to STEP::
+
+    g = target                                   if FAST_FALL and target < g
+    g = g + max(-STEP, min(STEP, target - g))    otherwise
+
+The limiter registers its bounds ``g + STEP`` and ``g - STEP`` one cycle ahead
+of the compare. FAST_FALL sets the sign bit of the registered lower bound, so
+the compare never selects it. The pixel latency, the blank schedule and the
+rail loop keep their cycles.
+
 Gain slots, sweep and fallback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -697,3 +709,86 @@ net that brings the SRAM nearest its aim. Where no net within reach meets the
 aim, the SRAM clock lands later than aimed, which costs hold buffers at its
 inputs rather than slew. The SRAMs' offsets are reported apart from the
 registers' range. ``hclk`` has its own small tree in the fabric domain.
+
+Spare cells
+-----------
+
+From release 1.3 the base layers of both grades hold spare cells, so that a
+change of function can be made in metal alone. The set is sized from the
+changes it must serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - a configuration bit with its commit copy and read-back
+     - two flops, a hold mux for each (AOI22 and inverters, since a spare flop
+       runs on an ungated leaf and has only QN), a NOR2 for each clear with
+       the core reset, and a NOR2, NAND2 and inverters for the term in the
+       read multiplexer: about 15 gates, as the FAST_FALL change shows
+   * - a gate on a control term
+     - one NAND2 or NOR2, or an OAI21 for an AND-OR, with an inverter
+   * - a mux on a datapath bit
+     - one AOI22 and an inverter, or an XOR2 for a bit inverted under a control
+
+A cluster therefore holds two scan flops (SDFHx1), two each of NAND2x1,
+NOR2x1, INVx1 and AOI22x1, one OAI21x1, one XOR2x1 and one BUFx2, the last for
+a new net that runs far, and one TIELOx1: 14 cells. Every spare is RVT, so a
+change reaches a faster cell only by taking another spare. A cluster serves a
+control term or a datapath mux alone. A configuration bit takes the flops of
+one cluster and the gates of about three, so clusters stand twice as dense
+where changes of control land.
+
+Clusters are placed by the flow after global placement and before detailed
+placement, on a grid of 12 um over the core. A grid point takes the unit that
+owns most cells within its 12 um square. Every point over the configuration
+registers, the AHB-Lite slave, the allocator and the rate limiter gets a
+cluster, and every second point (a checkerboard) over the estimator, the zone
+accumulator, the upsampler and the gain stage. A point with fewer than 40
+cells in its square, or whose cluster would touch a macro or its halo, gets
+none. The cluster's cells are legalized in two rows at the point and then
+fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - clusters
+     - cells
+     - area
+     - share of the core
+   * - 1.35 GHz
+     - 75
+     - 1,050
+     - 140.0 um2
+     - 0.59%
+   * - 1.5 GHz
+     - 76
+     - 1,064
+     - 141.8 um2
+     - 0.59%
+
+Any cell of a control unit lies within 24 um (Manhattan) of a spare of every
+type, and any cell of a datapath unit within 30 um. These are two and two and
+a half grid pitches, which allow one point missing beside a cell, under a
+macro halo or at the core edge, and the checkerboard's half pitch. The
+floorplan and scan check (``scripts/check_floorplan.py``) holds the count,
+the mix, the ties, the fixed places, the clocks, the chains and the reach on
+the placed design.
+
+Every gate input of a cluster and both flops' D are tied to the cluster's
+TIELO, and the outputs are left open. The gates and the tie cell are kept
+from every repair (no resize, removal or reuse). The flops are not, because
+the tree builder must hang them: their clock pins are on the ungated
+``core_clk`` net when the tree is built, so each lands on an ungated leaf, and
+they are stitched into the chains by location like every other flop. A spare
+flop taken into use is therefore scanned and clocked on every edge, and holds
+its value through a mux on its enable. The spare flops clock every cycle in
+the base.
+
+A cluster is named ``spare_<unit>_<nn>`` after the unit that owns its grid
+point, and its cells ``spare_<unit>_<nn>_<type>_<k>``, with the type one of
+``sdf``, ``nand2``, ``nor2``, ``inv``, ``aoi22``, ``oai21``, ``xor2`` and
+``buf``, and the tie ``spare_<unit>_<nn>_tielo``. A change script takes the
+nearest spare of a type whose inputs are all still on its tie net.
