@@ -65,7 +65,7 @@ scan-sim: $(SCAN_SIM_NETLIST) $(SCAN_SIM_CHAINS) tb/scan_shift_tb.sv $(CELL_MODE
 # One run starts from an unknown state in four states and each seed from a random two-state
 # start. Every run must keep the control outputs known after reset, and all runs must give
 # the same signature of them, which a start state that reset does not clear would change.
-XPROP_RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+XPROP_RTL_FILES ?= $(RTL_FILES)
 XPROP_SEEDS ?= 1 2 3
 XPROP_REPORT := $(BUILD_DIR)/reports/xprop_sim.rpt
 

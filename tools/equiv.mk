@@ -49,11 +49,32 @@ $(EQUIV_VERDICT): $(BUILD_DIR)/stamps/equiv.$(EQUIV_HASH) | $(SYNTH_NETLIST)
 # ties to 0, are taken off both designs. Filler and tap cells carry no logic and are dropped.
 EQUIV_FINAL_NETLIST := $(BUILD_DIR)/6_final.v
 EQUIV_FINAL_VERDICT := $(BUILD_DIR)/equiv_final/verdict.txt
-EQUIV_FINAL_HASH := $(call content_hash,$(EQUIV_INPUTS) scripts/strip_scan_outputs.py,$(EQUIV_SETTINGS) ECO=$(ECO_HASH))
+EQUIV_FINAL_HASH := $(call content_hash,$(EQUIV_INPUTS) scripts/strip_scan_outputs.py scripts/spare_register_names.py,$(EQUIV_SETTINGS) ECO=$(ECO_HASH))
 
 .PHONY: equiv-final
 equiv-final: $(EQUIV_FINAL_VERDICT)
 
+ifdef ECO
+# changed design
+# The metal-only change's routed netlist is compared with the synthesized netlist of the patched
+# RTL, which the stage above proves equal to that RTL, register by register. The spare flops that
+# the change takes are given the names that synthesis gave the registers they stand for, from
+# the change report, so that the netlists pair by name; no connection changes.
+EQUIV_ECO_REGISTERS := pending=u_regs.fast_fall active=u_regs.cfg_fast_fall
+
+$(EQUIV_FINAL_VERDICT): $(BUILD_DIR)/stamps/equiv_final.$(EQUIV_FINAL_HASH) | $(BUILD_DIR)/6_final.odb $(EQUIV_VERDICT)
+	rm -rf $(BUILD_DIR)/equiv_final
+	mkdir -p $(BUILD_DIR)/equiv_final/in $(BUILD_DIR)/logs
+	python3 scripts/strip_scan_outputs.py $(SYNTH_NETLIST) $(BUILD_DIR)/equiv_final/in/ref.v
+	renames=$$(python3 scripts/spare_register_names.py --report $(BUILD_DIR)/reports/6_metal_eco_changes.rpt \
+	  --netlist $(SYNTH_NETLIST) $(EQUIV_ECO_REGISTERS)) || exit 1; \
+	python3 scripts/strip_scan_outputs.py $(EQUIV_FINAL_NETLIST) $(BUILD_DIR)/equiv_final/in/net.v $$renames
+	cp $(BUILD_DIR)/equiv/in/ref.v.boxes $(BUILD_DIR)/equiv_final/in/ref.v.boxes
+	grep -v -e '^coarse_cells:' -e '^hints:' $(BUILD_DIR)/equiv/job.yaml > $(BUILD_DIR)/equiv_final/job.yaml
+	cd $$(realpath $(BUILD_DIR)/equiv_final) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	  || { tail -20 eqcheck.out; exit 1; }
+	grep 'Verdict:' $(BUILD_DIR)/equiv_final/eqcheck.out | tee $@
+else
 $(EQUIV_FINAL_VERDICT): $(BUILD_DIR)/stamps/equiv_final.$(EQUIV_FINAL_HASH) | $(BUILD_DIR)/6_final.odb $(EQUIV_VERDICT)
 	rm -rf $(BUILD_DIR)/equiv_final
 	mkdir -p $(BUILD_DIR)/equiv_final/in $(BUILD_DIR)/logs
@@ -66,3 +87,4 @@ $(EQUIV_FINAL_VERDICT): $(BUILD_DIR)/stamps/equiv_final.$(EQUIV_FINAL_HASH) | $(
 	cd $$(realpath $(BUILD_DIR)/equiv_final) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
 	  || { tail -20 eqcheck.out; exit 1; }
 	grep 'Verdict:' $(BUILD_DIR)/equiv_final/eqcheck.out | tee $@
+endif

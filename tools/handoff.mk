@@ -25,7 +25,7 @@ endif
 
 # The views follow the ECO and stream stages' hashes, as the layout stages follow theirs.
 HANDOFF_INPUTS := tools/handoff.mk flow/handoff.tcl flow/settings.tcl flow/backend_settings.tcl \
-  $(HANDOFF_SDC) $(HANDOFF_SHIFT_SDC) constraints/lpl_func_mode.sdc constraints/lpl_shift_mode.sdc constraints/lpl_common.sdc /opt/signoff/sdc.tcl rtl/$(DESIGN).sv scripts/check_handoff.py
+  $(HANDOFF_SDC) $(HANDOFF_SHIFT_SDC) constraints/lpl_func_mode.sdc constraints/lpl_shift_mode.sdc constraints/lpl_common.sdc /opt/signoff/sdc.tcl $(RTL_DIR)/$(DESIGN).sv scripts/check_handoff.py
 HANDOFF_SETTINGS := THREADS=$(HANDOFF_THREADS) CORNERS=$(HANDOFF_CORNERS) $(shell $(LAYPNR) -version) STA=$(shell $(STA) -version) \
   ECO=$(ECO_HASH) GDS=$(GDS_HASH)
 HANDOFF_HASH := $(call content_hash,$(HANDOFF_INPUTS),$(HANDOFF_SETTINGS))
@@ -36,7 +36,7 @@ HANDOFF_HASH := $(call content_hash,$(HANDOFF_INPUTS),$(HANDOFF_SETTINGS))
 # and each shift view must time every scan output. The constraints of each mode must carry
 # both clocks at their source's periods, propagated, its case analysis, both delays on every
 # port bit and no port driver.
-check_handoff = python3 scripts/check_handoff.py --design $(DESIGN) --rtl rtl/$(DESIGN).sv \
+check_handoff = python3 scripts/check_handoff.py --design $(DESIGN) --rtl $(RTL_DIR)/$(DESIGN).sv \
   --def $(BUILD_DIR)/6_final.def --views $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) \
   --name $(GRADE_NAME) --mode func=$(HANDOFF_SDC) --mode shift=$(HANDOFF_SHIFT_SDC) --timed shift=scan_out \
   --sta "$(STA) -no_init -no_splash -exit" --logs $(HANDOFF_LOG_DIR) --report $(HANDOFF_REPORT)

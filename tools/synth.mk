@@ -1,7 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 GAMMA_ENTRIES ?= 32
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+RTL_DIR ?= rtl
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 FUNC_SDC ?= constraints/lpl_func.sdc
 SYNTH_SDC := $(FUNC_SDC) constraints/lpl_func_mode.sdc constraints/lpl_common.sdc
 SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
