@@ -20,7 +20,21 @@ export LAYOUT_GRADE := $(GRADE)
 # kit and flow locations, for the scripts as well as make
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
+
+# changed design
+# ECO=1 builds the FAST_FALL change of function of the grade: the patched sources, their
+# synthesis, which is the reference for equivalence, and the metal-only change made on the
+# grade's routed base, in a build folder of its own.
+ifdef ECO
+BASE_BUILD_DIR := build/$(GRADE_NAME)
+BUILD_DIR := build/$(GRADE_NAME)_eco
+DESIGN_JSON := eco/$(DESIGN_JSON)
+RTL_DIR := build/eco/src/rtl
+SIGNOFF_NAME := $(GRADE_NAME)_eco
+SCAN_SIM_CHAINS := $(BASE_BUILD_DIR)/reports/scan_chains.rpt
+endif
 BUILD_DIR ?= build/$(GRADE_NAME)
+SIGNOFF_NAME ?= $(GRADE_NAME)
 
 .DELETE_ON_ERROR:
 .PHONY: all
@@ -45,10 +59,31 @@ $(BUILD_DIR)/stamps/%: | $(BUILD_DIR)
 	touch $@
 
 include tools/synth.mk
+ifdef ECO
+-include tools/metal_eco.mk
+else
 -include tools/layout.mk
 -include tools/backend.mk
+endif
 # after the layout includes, whose stage hashes the routed netlist's check follows
 include tools/equiv.mk
+
+# patched sources of the change of function
+# The FAST_FALL change is kept as patches to the RTL and the testbench, applied to a copy, so
+# that rtl/ and tb/ stay as the base has them and make still rebuilds the base.
+ECO_PATCHES := eco/fast_fall_rtl.patch eco/fast_fall_tb.patch
+ECO_SOURCE := build/eco/src
+ECO_SOURCE_HASH := $(call content_hash,$(sort $(wildcard rtl/*.sv tb/*)) $(ECO_PATCHES),)
+
+.PHONY: eco-source
+eco-source: build/eco/stamps/source.$(ECO_SOURCE_HASH)
+
+build/eco/stamps/source.%: | build
+	rm -rf $(ECO_SOURCE) build/eco/stamps
+	mkdir -p $(ECO_SOURCE) build/eco/stamps
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
 
 # continuous integration
 # The function checks and the testbench at GAMMA_ENTRIES 8, 32 and 40 on the RTL, the testbench
@@ -56,24 +91,39 @@ include tools/equiv.mk
 # and the ECO stage, side by side. Each flow is held to the floorplan and scan targets, the early
 # sign-off of its placed design, the router's checks, the slack and the rail loop on the final
 # layout, the SLVT share of its final netlist and the equivalence of its routed netlist with the RTL.
-SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+# The changed design follows each grade's base: the metal-only change on the routed base, the
+# frozen comparison with the base, the same checks of its final layout, and its equivalence with
+# the patched RTL. Its function checks run on the patched sources beside the base's.
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci ci-function ci-bench ci-flow $(addprefix ci-flow-,$(GRADES))
+.PHONY: ci ci-function ci-bench ci-flow ci-eco ci-eco-function $(addprefix ci-flow-,$(GRADES))
 ci:
-	$(MAKE) -j 4 ci-function ci-bench $(addprefix ci-flow-,$(GRADES))
+	$(MAKE) eco-source
+	$(MAKE) -j 5 ci-function ci-bench ci-eco-function $(addprefix ci-flow-,$(GRADES))
 
 ci-function: bench-params
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function$(if $(ECO),-eco)
 
 ci-bench:
 	signoff run signoff/lpl_1500.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-1500
 
+ci-eco-function:
+	$(MAKE) ECO=1 GRADE=1350 ci-function
+	signoff run signoff/lpl_1500_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-1500-eco
+
 $(addprefix ci-flow-,$(GRADES)): ci-flow-%:
 	$(MAKE) GRADE=$* ci-flow
+	$(MAKE) ECO=1 GRADE=$* ci-eco
 
 ci-flow: eco check-floorplan equiv-final
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci-early-$(GRADE)
+	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \
+	  --design $(GRADE_NAME) --rail-loop $(BUILD_DIR)/reports/6_final.rpt
+	python3 scripts/slvt_share.py $(BUILD_DIR)/6_final.v
+
+ci-eco: eco equiv-final
+	signoff run $(SIGNOFF_CONFIG) --only frozen --out $(SIGNOFF_OUT)/ci-frozen-$(GRADE)
 	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \
 	  --design $(GRADE_NAME) --rail-loop $(BUILD_DIR)/reports/6_final.rpt
 	python3 scripts/slvt_share.py $(BUILD_DIR)/6_final.v
@@ -82,29 +132,36 @@ ci-flow: eco check-floorplan equiv-final
 -include tools/census.mk
 
 # sign-off
-# Both grades' flows to GDS and the hand-off views, built side by side, then for each grade in
-# turn the project's own checks of the targets that the command does not measure (floorplan and
-# scan targets, the scan shift and four-state simulations, the testbench over GAMMA_ENTRIES,
-# clock slew at every corner and mode, the rail loop, the router's results and the SLVT share of
-# the final netlist) and the sign-off command under its release bars, which leave nothing open
-# and compare the run's figures with runs/signoff.csv. The sign-off runs go one at a time, as
-# each takes most of the machine's memory.
-.PHONY: signoff signoff-layouts signoff-grade $(addprefix layout-,$(GRADES))
+# Both grades' bases to GDS and the hand-off views, built side by side, then both changed
+# designs on them, then for each of the four in turn the project's own checks of the targets
+# that the command does not measure (floorplan and scan targets, the scan shift and four-state
+# simulations, the testbench over GAMMA_ENTRIES, clock slew at every corner and mode, the rail
+# loop, the router's results and the SLVT share of the final netlist) and the sign-off command
+# under its release bars, which leave nothing open and compare the run's figures with
+# runs/signoff.csv. The sign-off runs go one at a time, as each takes most of the machine's memory.
+# The changed design has no placement of its own, so its floorplan and scan targets are the base's.
+.PHONY: signoff signoff-layouts signoff-grade $(addprefix layout-,$(GRADES)) $(addprefix eco-layout-,$(GRADES))
 signoff: signoff-layouts
 	for grade in $(GRADES); do $(MAKE) GRADE=$$grade signoff-grade || exit 1; done
+	for grade in $(GRADES); do $(MAKE) ECO=1 GRADE=$$grade signoff-grade || exit 1; done
 
 signoff-layouts:
 	$(MAKE) -j 2 $(addprefix layout-,$(GRADES))
+	$(MAKE) eco-source
+	$(MAKE) -j 2 $(addprefix eco-layout-,$(GRADES))
 
 $(addprefix layout-,$(GRADES)): layout-%:
 	$(MAKE) GRADE=$* gds picture final handoff
 
-signoff-grade: gds picture final handoff check-floorplan scan-sim xprop-sim bench-params equiv-final
+$(addprefix eco-layout-,$(GRADES)): eco-layout-%:
+	$(MAKE) ECO=1 GRADE=$* gds picture final handoff
+
+signoff-grade: gds picture final handoff scan-sim xprop-sim bench-params equiv-final $(if $(ECO),,check-floorplan)
 	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \
 	  --design $(GRADE_NAME) --rail-loop $(BUILD_DIR)/reports/6_final.rpt
 	python3 scripts/slvt_share.py $(BUILD_DIR)/6_final.v > $(BUILD_DIR)/reports/slvt_final.rpt \
 	  || { cat $(BUILD_DIR)/reports/slvt_final.rpt; exit 1; }
 	cat $(BUILD_DIR)/reports/slvt_final.rpt
 	signoff run $(SIGNOFF_CONFIG) --release
-	python3 scripts/clock_share.py --activity $(SIGNOFF_OUT)/$(GRADE_NAME)/activity/activity.tcl \
-	  --instances $(SIGNOFF_OUT)/$(GRADE_NAME)/power/instances.tsv --output $(BUILD_DIR)/reports/clock_share.rpt
+	python3 scripts/clock_share.py --activity $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/activity/activity.tcl \
+	  --instances $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/power/instances.tsv --output $(BUILD_DIR)/reports/clock_share.rpt
