@@ -14,7 +14,10 @@ per-instance power of the release 1.0 sign-off and the hold cell census of
 its layout (r17). G1 to G5 came from a review of the 1.5 GHz speed grade,
 read against the budgets, release 1.1's records (r19), its constraints and
 the testbench; that review numbered them S1 to S5, and they are renamed here
-because S1 to S5 above are older.
+because S1 to S5 above are older. E1 to E5 came from a review of the release
+1.3 plan (spare cells and the FAST_FALL change in metal), read against the
+rate limiter and register RTL, the specification, r21 and r24 and the sign-off
+command's rules; E5 was refuted by a run.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +284,52 @@ because S1 to S5 above are older.
        floorplan, scan, early sign-off, router, slack, rail loop, SLVT and
        equivalence checks, side by side.
      - CI run of r25
+   * - E1
+     - Spare flops outside the chains: plain spare flops, or scan flops on no
+       chain, would fail the floorplan and scan check on both grades, and the
+       two FAST_FALL flops would be functional flops on no chain.
+     - high
+     - Spare flops are scan flops with D tied low on the ungated ``core_clk``
+       net, not dont_touch, hung on ungated leaves by the tree builder and
+       stitched into the chains by location.
+     - floorplan and scan check and scan shift simulation of both bases
+       (r26, r27); sequential and clock power of r26 and r27
+   * - E2
+     - New flops on a gated leaf: a pending spare behind a configuration
+       word's gate sees no edge at a CTRL write, and an active spare behind the
+       rate limiter's gate misses the commit and leaves reset unknown.
+     - high
+     - Both FAST_FALL flops run on ungated leaves; the pending one holds
+       through a mux on the CTRL write enable, the active one loads on the
+       active copies' enable (reset or commit), and both clear with the core
+       reset.
+     - the commit run's FAST_FALL cases on the patched RTL and, through the
+       sign-off's gate simulation, on each changed netlist (r28, r29); the
+       change script's check of each next-state function
+   * - E3
+     - A spare RVT gate driving the 12 select loads of the gain compare would
+       take 75 to 77 ps at SS, beyond the compare's placed slack at 1.5 GHz,
+       and no cell may be added or resized.
+     - medium
+     - FAST_FALL forces the sign bit of the registered lower bound, one
+       flop input a cycle ahead of the compare, and the RTL patch keeps the
+       same register boundaries.
+     - routed slack of ``limit_down[13]`` in both changes (r28, r29)
+   * - E4
+     - An incremental route moves neighbours and clock trunks whatever their
+       wire type, so no layer is held and the clock figures can move after
+       the last repair.
+     - medium
+     - The changed nets are routed with every other net held as special
+       wiring in a scratch session and spliced back; the frozen comparison
+       names the layers held, and insertion range, port skew and clock slew
+       are measured on each changed database.
+     - frozen check of r28 and r29; clock slew check of both changes
+   * - E5
+     - A configuration ``lpl_eco`` that includes the locked limits was thought
+       to need a locked limits file of its own.
+     - refuted
+     - The change configurations include their grade's locked limits and keep
+       their own targets (no cell added, removed, moved or resized; the layers
+       held) in the project's files.
+     - lock check of ``lpl_eco`` (2 of 2 items) and of r28 and r29

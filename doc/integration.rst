@@ -52,6 +52,18 @@ place (``lpl_1500.gds``, ``lpl_1500_ss.lib`` and so on). The macro is
      - ``lpl_shift.sdc``
      - the shift constraints without the driving cell
 
+Release 1.3 delivers each grade in two forms from one set of base layers:
+the base, whose views are as above, and the changed design, which adds CTRL
+bit 2 (FAST_FALL) in metal alone. ``make ECO=1 handoff`` writes the changed
+design's views into ``build/lpl_eco/handoff/`` and
+``build/lpl_1500_eco/handoff/`` under the same file names. A chip that takes
+the changed design takes all of its views: the GDS differs from the base on
+M1 to M6 and their vias (M1 to M5 in the 1.5 GHz grade), the netlist in the
+connections of 21 spare cells, and the timing views and parasitics are
+written again from the changed layout. The outline, the pins, the abstract and the base
+layers are those of the base. The register map gains FAST_FALL (Earwig-LPL
+interface, Register map); nothing else at the ports changes.
+
 The timing views are written without the port's driving cell, which would
 otherwise be counted into every arc, and their delay arcs carry no derate:
 the chip level applies its own 5% on-chip variation, and 10% on anything
