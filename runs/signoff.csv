@@ -4,36 +4,55 @@ lpl,bench_active_start_ns,37899.4
 lpl,bench_cycles,55308
 lpl,bench_latency_cycles,7
 lpl,bench_pixels_per_cycle,4
-lpl,cell_area_um2,11457.3
+lpl,cell_area_um2,11603.4
 lpl,core_area_um2,23914.8
 lpl,die_area_um2,24869
 lpl,die_aspect,2
 lpl,excepted_endpoints,338
 lpl,exceptions,13
-lpl,hold_slack_ns,0.003623
+lpl,hold_slack_ns,0.002415
 lpl,max_delays_ns,13.9814
 lpl,period_ns,0.7407
-lpl,power_mw,57.628
-lpl,setup_slack_ns,0.026355
+lpl,power_mw,58.2781
+lpl,setup_slack_ns,0.028981
 lpl,synth_cells,58291
-lpl,timed_endpoints,81278
-lpl,wire_length_um,430625
+lpl,timed_endpoints,81728
+lpl,wire_length_um,434045
 lpl_1500,bench_active_end_ns,37274.2
 lpl_1500,bench_active_start_ns,34543.5
 lpl_1500,bench_cycles,55958
 lpl_1500,bench_latency_cycles,7
 lpl_1500,bench_pixels_per_cycle,4
-lpl_1500,cell_area_um2,11656.7
+lpl_1500,cell_area_um2,11825.5
 lpl_1500,core_area_um2,23914.8
 lpl_1500,die_area_um2,24869
 lpl_1500,die_aspect,2
 lpl_1500,excepted_endpoints,338
 lpl_1500,exceptions,13
-lpl_1500,hold_slack_ns,0.003563
+lpl_1500,hold_slack_ns,0.003477
 lpl_1500,max_delays_ns,13.8333
 lpl_1500,period_ns,0.66667
-lpl_1500,power_mw,64.7095
-lpl_1500,setup_slack_ns,0.023464
+lpl_1500,power_mw,65.3378
+lpl_1500,setup_slack_ns,0.023767
 lpl_1500,synth_cells,60406
-lpl_1500,timed_endpoints,81278
-lpl_1500,wire_length_um,437313
+lpl_1500,timed_endpoints,81734
+lpl_1500,wire_length_um,437359
+lpl_eco,bench_active_end_ns,40933.3
+lpl_eco,bench_active_start_ns,37899.4
+lpl_eco,bench_cycles,55308
+lpl_eco,bench_latency_cycles,7
+lpl_eco,bench_pixels_per_cycle,4
+lpl_eco,cell_area_um2,11603.4
+lpl_eco,core_area_um2,23914.8
+lpl_eco,die_area_um2,24869
+lpl_eco,die_aspect,2
+lpl_eco,excepted_endpoints,338
+lpl_eco,exceptions,13
+lpl_eco,hold_slack_ns,0.002817
+lpl_eco,max_delays_ns,13.9814
+lpl_eco,period_ns,0.7407
+lpl_eco,power_mw,58.2793
+lpl_eco,setup_slack_ns,0.028981
+lpl_eco,synth_cells,58182
+lpl_eco,timed_endpoints,81732
+lpl_eco,wire_length_um,434302
