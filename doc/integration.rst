@@ -6,8 +6,10 @@ the scaler abutting its west edge and panel compensation its east edge, in
 two speed grades: ``core_clk`` at 1.35 GHz or at 1.5 GHz at SS. Both have the
 same ports, outline, pin edges, latency and register map. This note gives
 what the chip level needs beyond the ports and registers, which the
-Earwig-LPL interface describes. Figures of the 1.35 GHz grade are from the
-sign-off run r23 and its layout, those of the 1.5 GHz grade from r24.
+Earwig-LPL interface describes. Figures are from release 1.3's bases, the
+sign-off runs r26 (1.35 GHz) and r27 (1.5 GHz) and their layouts, where a
+paragraph does not name another run; the changed designs (r28, r29) keep them
+but where the README's release 1.3 table shows otherwise.
 
 Views
 -----
@@ -129,7 +131,7 @@ Timing
 The pixel latency from the input port register to the output port register
 is 7 core cycles in both grades, at every value of GAMMA_ENTRIES from 8 to 40,
 at 4.0 pixels per cycle (the testbench's workload run at each grade's clock,
-r23, r24 and ``make bench-params``). The video ports are registered at the
+r26 to r29 and ``make bench-params``). The video ports are registered at the
 boundary: the block takes 300 ps of input delay and 335 ps of output delay
 against ``core_clk`` at SS in both grades.
 
@@ -144,20 +146,22 @@ parasitics (the flow's final report):
      - into the counters
      - out of the counters
    * - 1.35 GHz
-     - +74.4 ps
-     - +332.6 ps
+     - +76.2 ps
+     - +330.5 ps
    * - 1.5 GHz
-     - +62.7 ps
-     - +259.8 ps
+     - +53.5 ps
+     - +265.8 ps
 
 The timing views leave out the port driving cell of the constraints
 (BUFx4), which the chip's own driver replaces. Without it, hold from the
-video inputs to the input registers reads +31.2, +14.0 and +3.9 ps at SS, TT
-and FF in the 1.35 GHz views, and -4.6, -1.3 and -1.6 ps in the 1.5 GHz
-views, whose input registers lie later on the tree. With the BUFx4 driver
-that the specification gives every input, the sign-off's hold is met in both
-grades. The chip level must keep at least the delay of that driver in front
-of the video inputs of the 1.5 GHz grade.
+video inputs to the input registers reads +32.7, +13.7 and +2.2 ps at SS, TT
+and FF in the 1.35 GHz base's views, and +2.0, +4.7 and +0.9 ps in the
+1.5 GHz base's views, whose input registers lie later on the tree (release
+1.2's 1.5 GHz views read -4.6 ps at SS). The changed designs' views read
++0.7 ps (1.35 GHz) and +0.8 ps (1.5 GHz) at FF. With the BUFx4 driver that the
+specification gives every input, the sign-off's hold is met in both grades.
+The margin without a driver is under a picosecond at FF, so the chip level
+should keep at least the delay of that driver in front of the video inputs.
 
 Power
 -----
@@ -177,17 +181,17 @@ clock) the sign-off counted:
      - 37.1
      - 41.2
    * - sequential cells
-     - 9.0
-     - 10.0
+     - 9.3
+     - 10.2
    * - combinational cells
      - 7.2
      - 8.6
    * - clock network
-     - 4.3
-     - 5.0
+     - 4.6
+     - 5.4
    * - total
-     - 57.6
-     - 64.7
+     - 58.3
+     - 65.3
    * - static drop inside the block
      - 1.37% (9.6 mV)
      - 1.52% (10.6 mV)
@@ -220,47 +224,49 @@ SRAM clock pins out:
      - mean
      - range
    * - 1.35 GHz, SS
-     - 214.2 to 247.7 ps
-     - 227.7 ps
-     - 33.5 ps
+     - 219.2 to 249.7 ps
+     - 231.6 ps
+     - 30.5 ps
    * - 1.35 GHz, TT
-     - 155.8 to 176.9 ps
-     - 164.6 ps
-     - 21.1 ps
+     - 156.7 to 179.5 ps
+     - 166.9 ps
+     - 22.8 ps
    * - 1.35 GHz, FF
-     - 122.6 to 138.8 ps
-     - 130.1 ps
-     - 16.3 ps
+     - 120.9 to 141.9 ps
+     - 131.7 ps
+     - 21.0 ps
    * - 1.5 GHz, SS
-     - 215.1 to 240.7 ps
-     - 226.3 ps
-     - 25.5 ps
+     - 210.8 to 243.3 ps
+     - 225.4 ps
+     - 32.5 ps
    * - 1.5 GHz, TT
-     - 154.7 to 173.6 ps
-     - 163.2 ps
-     - 18.9 ps
+     - 151.3 to 173.7 ps
+     - 162.3 ps
+     - 22.4 ps
    * - 1.5 GHz, FF
-     - 120.4 to 137.6 ps
-     - 129.0 ps
-     - 17.3 ps
+     - 119.4 to 136.2 ps
+     - 128.1 ps
+     - 16.8 ps
 
 The timing views give the clock tree's own delay, without a driving cell and
 without derate, as the least and greatest clock tree path from the
 ``core_clk`` pin. At the smallest input slew of their tables these are 124.4
 and 236.5 ps (SS), 92.9 and 170.4 ps (TT) and 75.3 and 135.7 ps (FF) in the
 1.35 GHz grade, and 135.8 and 226.8 ps (SS), 102.0 and 166.4 ps (TT) and
-83.7 and 133.5 ps (FF) in the 1.5 GHz grade; the least is an SRAM clock pin.
-The video port registers lie within 8.9 ps of the register mean at every
-corner, so the abutting blocks can budget against one latency.
+83.7 and 133.5 ps (FF) in the 1.5 GHz grade, in release 1.2's views (r23,
+r24), which release 1.3's were not measured against; the least is an SRAM
+clock pin. The video port registers lie within 10.5 ps of the register mean
+at every corner, so the abutting blocks can budget against one latency.
 
 The SRAM clock pins are clocked through a clock gate each, driven by a tap
 buffer beside a tree driver, and aimed at 30 ps ahead of the register mean
-at SS. They read -80.3 to +9.8 ps at SS and -44.8 to +8.9 ps at FF in the 1.35 GHz grade and -61.1 to +6.3 ps at SS and -33.4 to +8.8 ps at FF in the
-1.5 GHz grade (negative is ahead). ``hclk`` reaches its registers in 49 to
-61 ps at SS in the 1.35 GHz grade and 66 to 79 ps in the 1.5 GHz grade, in
+at SS. They read -78.4 to +40.6 ps at SS and -41.9 to +31.7 ps at FF in the
+1.35 GHz base and -58.8 to +4.3 ps at SS and -30.5 to +8.1 ps at FF in the
+1.5 GHz base (negative is ahead). ``hclk`` reaches its registers in 49 to
+61 ps at SS in the 1.35 GHz grade and 62 to 75 ps in the 1.5 GHz grade, in
 the flow's report. The clock path transition limit is a tenth of the grade's
-period, 74.07 and 66.67 ps; the slowest pin of the trees reads 68.5 ps
-and 56.6 ps at SS.
+period, 74.07 and 66.67 ps; the slowest pin of the trees reads 66.4 ps
+and 61.1 ps at SS.
 
 Both resets may be asserted at any time and must be held low for at least
 20 ns. ``hresetn`` must be released synchronously to ``hclk``.
@@ -330,8 +336,9 @@ name as a reference register.
 
 Setup has over 7 ns of slack on every chain port at every corner in both
 grades. Hold is tight at the chain inputs: without a port driver the worst
-hold slack from a ``scan_in`` port is +9.2 ps at SS, +5.6 ps at TT and
-+2.7 ps at FF in the 1.35 GHz grade, and +10.4, +5.8 and +1.8 ps in the
-1.5 GHz grade (the hand-off sessions of r23 and r24). The chip's own driver
+hold slack from a ``scan_in`` port is +14.1 ps at SS, +6.8 ps at TT and
++3.1 ps at FF in the 1.35 GHz base, and +16.5, +11.9 and +5.4 ps in the
+1.5 GHz base (the hand-off sessions of r26 and r27); the changed designs'
+views read +1.7 ps and +5.3 ps at FF. The chip's own driver
 and wire add delay to that path, and the chip level must check hold at the
 scan inputs with them in place.

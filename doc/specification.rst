@@ -634,7 +634,9 @@ synthesized cells) and about 71,000 in the 1.5 GHz grade (70,789 at r24, from
 60,406), because its logic maps into fewer cells than
 estimated and few hold and repair cells remain. GAMMA_ENTRIES stays at the
 planned 32: the size is what the function needs, with no cell added to reach
-the estimate and none of the function taken out.
+the estimate and none of the function taken out. From release 1.3 the spare
+cells add 1,050 and 1,064 placed cells and the hold cells on their scan
+links follow, so the grades place 68,650 (r26) and 71,882 (r27).
 
 .. list-table::
    :header-rows: 1

@@ -277,3 +277,33 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 11,457 and 11,657 (cells), 23,915 (core)
      - r25-release
+   * - r26
+     - 32
+     - sign-off with record, 1.35 GHz base of release 1.3 (spare cells)
+     - +29.0
+     - 0
+     - +2.4
+     - 0
+     - 0 (deck)
+     - 11,603 (cells), 23,915 (core)
+     - r26-spare-base
+   * - r27
+     - 32
+     - sign-off with record, 1.5 GHz base of release 1.3 (spare cells)
+     - +23.8
+     - 0
+     - +3.5
+     - 0
+     - 0 (deck)
+     - 11,826 (cells), 23,915 (core)
+     - r26-spare-base
+   * - r28
+     - 32
+     - metal-only FAST_FALL change on the r26 base, sign-off with record
+     - +29.0
+     - 0
+     - +2.8
+     - 0
+     - 0 (deck)
+     - 11,603 (cells), no cell changed
+     - r28-metal-change

@@ -125,5 +125,12 @@ Every figure stays inside its limit. The worse ones have these causes.
   range, port register skew and slowest clock pin follow the rebuilt tree;
   the spare flops lie inside the range (215.9 to 240.0 ps).
 
+The SRAM clocks of the 1.35 GHz base land -78.4 to +40.6 ps from the
+register mean at SS (release 1.2: -80.3 to +9.8 ps). Zone bank 3's tap took a
+tree net 40.6 ps after the mean; the hookup chooses among nets within 40 um
+and the slew budget, and why the rebuilt tree offered none nearer the aim was
+not traced. The bank's paths pass at sign-off. The 1.5 GHz base's SRAM clocks
+land -58.8 to +4.3 ps.
+
 What was not run: the hold census, the gate-level simulation outside the
 sign-off command, and a DRC of all windows (the command samples 56 of 276).

@@ -37,6 +37,25 @@ lpl_1500,setup_slack_ns,0.023767
 lpl_1500,synth_cells,60406
 lpl_1500,timed_endpoints,81734
 lpl_1500,wire_length_um,437359
+lpl_1500_eco,bench_active_end_ns,37274.2
+lpl_1500_eco,bench_active_start_ns,34543.5
+lpl_1500_eco,bench_cycles,55958
+lpl_1500_eco,bench_latency_cycles,7
+lpl_1500_eco,bench_pixels_per_cycle,4
+lpl_1500_eco,cell_area_um2,11825.5
+lpl_1500_eco,core_area_um2,23914.8
+lpl_1500_eco,die_area_um2,24869
+lpl_1500_eco,die_aspect,2
+lpl_1500_eco,excepted_endpoints,338
+lpl_1500_eco,exceptions,13
+lpl_1500_eco,hold_slack_ns,0.003477
+lpl_1500_eco,max_delays_ns,13.8333
+lpl_1500_eco,period_ns,0.66667
+lpl_1500_eco,power_mw,65.3389
+lpl_1500_eco,setup_slack_ns,0.023767
+lpl_1500_eco,synth_cells,60061
+lpl_1500_eco,timed_endpoints,81738
+lpl_1500_eco,wire_length_um,437647
 lpl_eco,bench_active_end_ns,40933.3
 lpl_eco,bench_active_start_ns,37899.4
 lpl_eco,bench_cycles,55308
