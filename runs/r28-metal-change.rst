@@ -23,6 +23,18 @@ register logic from ``spare_regs_01``, ``spare_regs_04`` and
 each new next-state function against the RTL patch over every input value,
 from the cells' own functions.
 
+Both new flops hang on ungated leaves of the ``core_clk`` tree:
+``spare_regs_01_sdf_0`` (pending) and ``spare_regs_01_sdf_1`` (active) on
+``clknet_leaf_211_core_clk`` at 1.35 GHz, ``spare_estimator_18_sdf_1``
+(pending) on ``clknet_leaf_156_core_clk`` and ``spare_estimator_18_sdf_0``
+(active) on ``clknet_leaf_134_core_clk`` at 1.5 GHz. The pending flop holds
+through a mux on the CTRL write enable (the output of
+``u_regs.scalar_write[0]``), the active flop loads through a mux on the net
+at the enable pins of the active copies' clock gates (``net5707`` at 1.35 GHz,
+``_058209_`` at 1.5 GHz, or a buffered copy of it), and both clear
+through a gate with the core reset, tapped from its buffer tree. Both flops
+stay on their scan chains.
+
 Attempts that failed
 --------------------
 
