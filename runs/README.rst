@@ -307,3 +307,13 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 11,603 (cells), no cell changed
      - r28-metal-change
+   * - r29
+     - 32
+     - metal-only FAST_FALL change on the r27 base, sign-off with record
+     - +23.8
+     - 0
+     - +3.5
+     - 0
+     - 0 (deck)
+     - 11,826 (cells), no cell changed
+     - r28-metal-change
