@@ -317,3 +317,14 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 11,826 (cells), no cell changed
      - r28-metal-change
+   * - r30
+     - 32
+     - make signoff from a clean checkout of release 1.3, both bases and
+       both changes, release bars
+     - +29.0, +23.8, +29.0, +23.8
+     - 0
+     - +2.4, +3.5, +2.8, +3.5
+     - 0
+     - 0 (deck)
+     - 11,603 and 11,826 (cells), 23,915 (core)
+     - r30-release
