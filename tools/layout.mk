@@ -1,5 +1,6 @@
 BUILD_DIR ?= build/lpl
 LAYOUT_GRADE ?= 1350
+LAYOUT_OUTLINE ?= 2to1
 LAYOUT_NETLIST ?= $(BUILD_DIR)/1_synth.v
 FUNC_SDC ?= constraints/lpl_func.sdc
 SHIFT_SDC ?= constraints/lpl_shift.sdc
@@ -20,7 +21,7 @@ endif
 
 # Each stage hashes its own files and the hash of the stage before it, so that
 # a change anywhere upstream reaches it even when both run in one call.
-LAYOUT_SETTINGS := THREADS=$(LAYOUT_THREADS) NETLIST=$(LAYOUT_NETLIST) SYNTH=$(SYNTH_HASH) $(shell $(LAYPNR) -version)
+LAYOUT_SETTINGS := THREADS=$(LAYOUT_THREADS) NETLIST=$(LAYOUT_NETLIST) SYNTH=$(SYNTH_HASH) OUTLINE=$(LAYOUT_OUTLINE) $(shell $(LAYPNR) -version)
 FLOORPLAN_INPUTS := tools/layout.mk flow/settings.tcl flow/floorplan.tcl flow/scan.tcl
 FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS))
 PDN_HASH := $(call content_hash,flow/pdn.tcl,FLOORPLAN=$(FLOORPLAN_HASH))
@@ -28,7 +29,7 @@ PLACE_INPUTS := flow/place.tcl flow/spares.tcl flow/units.tcl flow/stitch.tcl fl
 PLACE_HASH := $(call content_hash,$(PLACE_INPUTS),PDN=$(PDN_HASH) SDC=$(LAYOUT_SDC) GRADE=$(LAYOUT_GRADE))
 PICTURE_HASH := $(call content_hash,flow/place_picture.tcl flow/units.tcl flow/settings.tcl,PLACE=$(PLACE_HASH) $(shell $(OPENROAD) -version))
 
-layout_environment = LAYOUT_GRADE=$(LAYOUT_GRADE) LAYOUT_BUILD_DIR=$(BUILD_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
+layout_environment = LAYOUT_OUTLINE=$(LAYOUT_OUTLINE) LAYOUT_GRADE=$(LAYOUT_GRADE) LAYOUT_BUILD_DIR=$(BUILD_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
 
 # run_layout: stage name, script
 define run_layout
