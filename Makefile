@@ -17,6 +17,30 @@ FUNC_SDC := constraints/$(GRADE_NAME)_func.sdc
 SHIFT_SDC := constraints/$(GRADE_NAME)_shift.sdc
 export LAYOUT_GRADE := $(GRADE)
 
+# derivative levels
+# LEVEL=lpl_3to1 builds the derivative: the 1.35 GHz grade's constraints and the changed design's
+# function (the patched sources, FAST_FALL present from synthesis) laid out anew in a 3:1 outline,
+# in a build folder, sign-off configuration and views of its own. Like ECO=1, it needs the patched
+# sources of make eco-source.
+LEVELS := lpl_3to1
+LEVEL ?=
+export LAYOUT_OUTLINE := 2to1
+ifneq ($(LEVEL),)
+ifneq ($(LEVEL),lpl_3to1)
+$(error LEVEL must be empty or one of $(LEVELS))
+endif
+ifneq ($(GRADE),1350)
+$(error LEVEL=$(LEVEL) is a layout of GRADE=1350)
+endif
+ifdef ECO
+$(error LEVEL=$(LEVEL) has no metal-only change; its function is the changed design's from synthesis)
+endif
+GRADE_NAME := $(LEVEL)
+DESIGN_JSON := eco/design.json
+RTL_DIR := build/eco/src/rtl
+LAYOUT_OUTLINE := 3to1
+endif
+
 # kit and flow locations, for the scripts as well as make
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -35,6 +59,7 @@ SCAN_SIM_CHAINS := $(BASE_BUILD_DIR)/reports/scan_chains.rpt
 endif
 BUILD_DIR ?= build/$(GRADE_NAME)
 SIGNOFF_NAME ?= $(GRADE_NAME)
+export LAYOUT_LEVEL := $(SIGNOFF_NAME)
 
 .DELETE_ON_ERROR:
 .PHONY: all
@@ -97,10 +122,10 @@ build/eco/stamps/source.%: | build
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci ci-function ci-bench ci-flow ci-eco ci-eco-function $(addprefix ci-flow-,$(GRADES))
+.PHONY: ci ci-function ci-bench ci-flow ci-eco ci-eco-function $(addprefix ci-flow-,$(GRADES) $(LEVELS))
 ci:
 	$(MAKE) eco-source
-	$(MAKE) -j 5 ci-function ci-bench ci-eco-function $(addprefix ci-flow-,$(GRADES))
+	$(MAKE) -j 6 ci-function ci-bench ci-eco-function $(addprefix ci-flow-,$(GRADES) $(LEVELS))
 
 ci-function: bench-params
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function$(if $(ECO),-eco)
@@ -111,19 +136,25 @@ ci-bench:
 ci-eco-function:
 	$(MAKE) ECO=1 GRADE=1350 ci-function
 	signoff run signoff/lpl_1500_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-1500-eco
+	signoff run signoff/lpl_3to1.toml --only lock,design --out $(SIGNOFF_OUT)/ci-design-lpl_3to1
 
 $(addprefix ci-flow-,$(GRADES)): ci-flow-%:
 	$(MAKE) GRADE=$* ci-flow
 	$(MAKE) ECO=1 GRADE=$* ci-eco
 
+# the derivative, timed, since CI must stay within its time
+$(addprefix ci-flow-,$(LEVELS)): ci-flow-%:
+	@start=$$(date +%s); $(MAKE) LEVEL=$* ci-flow || exit 1; \
+	echo "ci-flow-$*: $$(( $$(date +%s) - start )) s"
+
 ci-flow: eco check-floorplan equiv-final
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci-early-$(GRADE)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci-early-$(SIGNOFF_NAME)
 	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \
 	  --design $(GRADE_NAME) --rail-loop $(BUILD_DIR)/reports/6_final.rpt
 	python3 scripts/slvt_share.py $(BUILD_DIR)/6_final.v
 
 ci-eco: eco equiv-final
-	signoff run $(SIGNOFF_CONFIG) --only frozen --out $(SIGNOFF_OUT)/ci-frozen-$(GRADE)
+	signoff run $(SIGNOFF_CONFIG) --only frozen --out $(SIGNOFF_OUT)/ci-frozen-$(SIGNOFF_NAME)
 	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \
 	  --design $(GRADE_NAME) --rail-loop $(BUILD_DIR)/reports/6_final.rpt
 	python3 scripts/slvt_share.py $(BUILD_DIR)/6_final.v
@@ -140,21 +171,26 @@ ci-eco: eco equiv-final
 # under its release bars, which leave nothing open and compare the run's figures with
 # runs/signoff.csv. The sign-off runs go one at a time, as each takes most of the machine's memory.
 # The changed design has no placement of its own, so its floorplan and scan targets are the base's.
-.PHONY: signoff signoff-layouts signoff-grade $(addprefix layout-,$(GRADES)) $(addprefix eco-layout-,$(GRADES))
+.PHONY: signoff signoff-layouts signoff-grade $(addprefix layout-,$(GRADES)) $(addprefix eco-layout-,$(GRADES)) \
+  $(addprefix level-layout-,$(LEVELS))
 signoff: signoff-layouts
 	for grade in $(GRADES); do $(MAKE) GRADE=$$grade signoff-grade || exit 1; done
 	for grade in $(GRADES); do $(MAKE) ECO=1 GRADE=$$grade signoff-grade || exit 1; done
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level signoff-grade || exit 1; done
 
 signoff-layouts:
 	$(MAKE) -j 2 $(addprefix layout-,$(GRADES))
 	$(MAKE) eco-source
-	$(MAKE) -j 2 $(addprefix eco-layout-,$(GRADES))
+	$(MAKE) -j 3 $(addprefix eco-layout-,$(GRADES)) $(addprefix level-layout-,$(LEVELS))
 
 $(addprefix layout-,$(GRADES)): layout-%:
 	$(MAKE) GRADE=$* gds picture final handoff
 
 $(addprefix eco-layout-,$(GRADES)): eco-layout-%:
 	$(MAKE) ECO=1 GRADE=$* gds picture final handoff
+
+$(addprefix level-layout-,$(LEVELS)): level-layout-%:
+	$(MAKE) LEVEL=$* gds picture final handoff
 
 signoff-grade: gds picture final handoff scan-sim xprop-sim bench-params equiv-final $(if $(ECO),,check-floorplan)
 	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \

@@ -17,5 +17,5 @@ set groups [instance_groups $block]
 # highlights and labels need the running GUI
 gui::show {
   save_floorplan $block $groups $report_dir/place.png 2400 \
-    "Placement of lpl from 3_place.def, drawn by flow/place_picture.tcl with supply hidden"
+    "Placement of $level from 3_place.def, drawn by flow/place_picture.tcl with supply hidden"
 } false

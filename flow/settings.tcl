@@ -1,4 +1,5 @@
 set design lpl
+set level [expr {[info exists ::env(LAYOUT_LEVEL)] ? $::env(LAYOUT_LEVEL) : $design}]
 set thread_count 8
 
 # inputs and outputs
@@ -32,12 +33,29 @@ set tap_master TAPCELL_ASAP7_75t_R
 
 # floorplan
 set core_utilization 0.63
-set core_aspect 0.5
 
-# The outline was sized at RTL freeze from the synthesized cell area (flops counted as scan flops)
-# and the macros at core_utilization, and stays fixed since.
-set core_sites 4050
-set core_rows 405
+# outline
+# The released grades stand in a 2:1 outline, sized at RTL freeze from the synthesized cell area
+# (flops counted as scan flops) and the macros at core_utilization, and fixed since. The derivative
+# lpl_3to1 stands in a 3:1 strip no taller than 91 um within the same footprint (specification,
+# section Derivative in a 3:1 outline). target_aspect is the die's width over its height.
+set outline [expr {[info exists ::env(LAYOUT_OUTLINE)] ? $::env(LAYOUT_OUTLINE) : "2to1"}]
+switch -- $outline {
+  2to1 {
+    set target_aspect 2.0
+    set core_sites 4050
+    set core_rows 405
+  }
+  3to1 {
+    set target_aspect 3.0
+    set core_sites 4935
+    set core_rows 329
+  }
+  default {
+    error "unknown outline $outline, expected 2to1 or 3to1"
+  }
+}
+set core_aspect [expr {1.0 / $target_aspect}]
 
 set core_margin 1.08
 set zone_channel 6.0

@@ -334,6 +334,23 @@ proc annotate {block centroids width caption} {
       [expr {[$box yMax] / double($micron) - 2 * $line}] $text center #e0e0e0 $small
   }
 
+  # spare clusters, a square at each
+  set clusters {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[a-z_]+_[0-9]+)_} [$inst getName] -> cluster]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend clusters $cluster [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  }
+  dict for {cluster points} $clusters {
+    set xs [lmap {x y} $points { set x }]
+    set ys [lmap {x y} $points { set y }]
+    gui::add_label [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}] "\u25a1" center white $small
+  }
+
   # pins, west and east beside the edge, south staggered over three rows
   set south {}
   foreach run [pin_runs $block $detailed] {
@@ -367,7 +384,7 @@ proc annotate {block centroids width caption} {
   }
   set y [expr {$top - (8 / $columns) * $line}]
   set banks [expr {$detailed ? "zone 0-7 and gain 0-1 are the SRAM banks" : "Z0-Z7 zone banks, G0-G1 gain banks"}]
-  gui::add_label 0 $y "$banks. Grey outlines mark clock tree, repair, scan and port register cells." \
+  gui::add_label 0 $y "$banks. \u25a1 marks a spare cluster. Grey outlines mark clock tree, repair, scan and port register cells." \
     "top left" #c0c0c0 $small
   if {$detailed} {
     gui::add_label $die_x $y $caption "top right" #c0c0c0 $small

@@ -6,7 +6,6 @@ import subprocess
 import sys
 
 TARGET_UTILIZATION = 0.63
-TARGET_ASPECT = 2.0
 MACRO_COUNTS = {"fakeram7_256x32": 8, "fakeram_256x64": 2}
 ZONE_MASTER = "fakeram7_256x32"
 GAIN_MASTER = "fakeram_256x64"
@@ -18,7 +17,7 @@ MIN_CHANNEL = 2.0
 M4_PITCH = 0.048
 
 SETTING_NAMES = [
-    "core_utilization", "core_aspect", "macro_halo_x", "macro_halo_y", "min_routing_layer",
+    "core_utilization", "core_aspect", "target_aspect", "macro_halo_x", "macro_halo_y", "min_routing_layer",
     "max_routing_layer", "scan_chain_count", "fabric_clock", "synchronizer_first_stage",
     "tech_lef", "cell_lefs", "platform_dir", "macro_masters", "spare_tie_cell", "spare_pitch",
     "spare_clusters", "spare_reach_control_um", "spare_reach_datapath_um",
@@ -234,18 +233,22 @@ def check_utilization(report, floorplan, masters, settings):
 
 
 def check_outline(report, design, settings):
+    # the target is the die's width over its height, from the settings of the outline built
+    target = float(settings["target_aspect"])
     die = design["die"]
     lx, ly, ux, uy = core_box(design)
     die_ratio = (die[2] - die[0]) / (die[3] - die[1])
     core_ratio = (ux - lx) / (uy - ly)
     problems = []
-    if abs(float(settings["core_aspect"]) - 1 / TARGET_ASPECT) > 1e-9:
-        problems.append(f"core_aspect is {settings['core_aspect']}, not {1 / TARGET_ASPECT}")
-    if abs(core_ratio - TARGET_ASPECT) > 0.02:
+    if target <= 1:
+        problems.append(f"target_aspect is {settings['target_aspect']}, not a long axis west to east")
+    if abs(float(settings["core_aspect"]) - 1 / target) > 1e-9:
+        problems.append(f"core_aspect is {settings['core_aspect']}, not {1 / target}")
+    if abs(core_ratio - target) > 0.02:
         problems.append(f"core width over height is {core_ratio:.3f}")
-    if abs(die_ratio - TARGET_ASPECT) > 0.02:
+    if abs(die_ratio - target) > 0.01:
         problems.append(f"die width over height is {die_ratio:.3f}")
-    report.check("outline 2:1, long axis west to east", problems,
+    report.check(f"outline {target:g}:1, long axis west to east", problems,
                  f"core {ux - lx:.2f} x {uy - ly:.2f} um, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
 
 
