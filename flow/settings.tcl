@@ -132,6 +132,12 @@ set spare_control_units {u_regs u_ahb u_alloc u_rate}
 set spare_datapath_units {u_estimator u_zone_acc u_upsample u_gain}
 set spare_pitch 12.0
 set spare_min_cells 40
+# In the 3:1 outline the centred grid's top row under the macro row would touch the macro halo and
+# be dropped, and the checkerboard would skip the point at the foot of gain bank 0's west side,
+# leaving rate limiter cells there 27 um from a spare flop. The grid is shifted 0.6 um south, so
+# that row stands under the halo, and the checkerboard takes the other phase.
+set spare_grid_shift_y [dict get {2to1 0.0 3to1 -0.6} $outline]
+set spare_checker_phase [dict get {2to1 0 3to1 1} $outline]
 set spare_clusters 70
 set spare_reach_control_um [expr {2 * $spare_pitch}]
 set spare_reach_datapath_um [expr {2.5 * $spare_pitch}]

@@ -30,7 +30,7 @@ proc centres {insts} {
 set columns [expr {int(($core_ux - $core_lx) / $spare_pitch)}]
 set rows [expr {int(($core_uy - $core_ly) / $spare_pitch)}]
 set grid_x [expr {$core_lx + ($core_ux - $core_lx - ($columns - 1) * $spare_pitch) / 2}]
-set grid_y [expr {$core_ly + ($core_uy - $core_ly - ($rows - 1) * $spare_pitch) / 2}]
+set grid_y [expr {$core_ly + ($core_uy - $core_ly - ($rows - 1) * $spare_pitch) / 2 + $spare_grid_shift_y}]
 
 # cells by unit in each point's window, the pitch square around it
 set votes {}
@@ -90,7 +90,7 @@ for {set j 0} {$j < $rows} {incr j} {
         set most [dict get $tally $unit]
       }
     }
-    if {$owner in $spare_datapath_units && ($i + $j) % 2} continue
+    if {$owner in $spare_datapath_units && ($i + $j + $spare_checker_phase) % 2} continue
     set x [expr {$grid_x + $i * $spare_pitch - $cluster_width / 2}]
     set y [expr {$grid_y + $j * $spare_pitch - $cluster_height / 2}]
     set blocked 0
