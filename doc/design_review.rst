@@ -17,7 +17,11 @@ the testbench; that review numbered them S1 to S5, and they are renamed here
 because S1 to S5 above are older. E1 to E5 came from a review of the release
 1.3 plan (spare cells and the FAST_FALL change in metal), read against the
 rate limiter and register RTL, the specification, r21 and r24 and the sign-off
-command's rules; E5 was refuted by a run.
+command's rules; E5 was refuted by a run. F1 to F5 came from a review of the
+release 1.4 plan (the derivative in a 3:1 outline) and its limits, read against
+the requirements, the released floorplan, tree and check scripts, the model and
+testbench, and runs r11, r13, r21 and r26. The plan's fix for F4 was tried and
+did not route, so the floorplan was changed as the last row says.
 
 .. list-table::
    :header-rows: 1
@@ -333,3 +337,55 @@ command's rules; E5 was refuted by a run.
        their own targets (no cell added, removed, moved or resized; the layers
        held) in the project's files.
      - lock check of ``lpl_eco`` (2 of 2 items) and of r28 and r29
+   * - F1
+     - The plan's core of 268.8 x 88.9 um in 329 rows, with the floorplan
+       script's side margin of the core margin over the core aspect (3.24 um
+       at 3:1), makes a die of 275.29 x 90.99 um (25,049 um2, aspect 3.026)
+       that fails both outline goals; a 330-row core makes a die 91.26 um
+       tall; the floorplan check held a target aspect of 2.0 in its code.
+     - high
+     - The core is 4,935 sites by 329 rows, a die of 272.97 x 90.99 um
+       (24,837 um2, 3.000). The limits hold the die at 91.0 um at most. The
+       floorplan check takes its target aspect from the settings of the
+       outline built, and was seen failing on the 2:1 layout held to 3:1.
+     - floorplan and scan check and the outline goals of the sign-off run
+       of ``lpl_3to1`` (r35)
+   * - F2
+     - A clock trunk to both ends of the strip, as the plan had it, repeats
+       the hand-built trunk of r11 (a 223.3 ps insertion range at SS and
+       11,193 hold buffers).
+     - high
+     - The derivative's tree is built as the released grades build theirs,
+       one tree from the south-centre port under a skew bound, and its range
+       and port spread are measured on its own layout.
+     - clock report of r34 and the clock checks of r35
+   * - F3
+     - A second stage on the pixel bus makes the latency 8, while the model
+       predicts every output at input plus 7, so the patched testbench fails
+       on every pixel.
+     - medium
+     - No stage is added; the codes pass five registers before any logic.
+       The latency stays 7.
+     - patched testbench at GAMMA_ENTRIES 8, 32 and 40 at 1.35 GHz and the
+       bench goals of r35
+   * - F4
+     - The estimator (about 5,000 um2) does not fit the band under the zone
+       banks (about 3,000 um2 at the placement density).
+     - medium
+     - The planned fix, the estimator held to the band and the west part of
+       the middle section with the allocator and registers east of it, did
+       not route in three sizes: held there, the estimator packed denser than
+       the placer lays it out, a sixth of the die asked for more tracks than
+       detailed routing could fill, and setup after global routing was -242
+       to -284 ps (r31 to r33). The placer's own arrangement stands: the
+       allocator and registers in the band, the estimator in the middle
+       section's full-height rows. It routes with no overflow; the tables'
+       and lanes' paths are read in r34.
+     - runs r31 to r34; setup and router checks of r35
+   * - F5
+     - The derivative's limits repeat ``cells = 160000``, which reads as a
+       misstated plan of about 80,000 placed cells.
+     - not taken
+     - The value is a ceiling of twice the estimate, the same in every
+       level's limits, and the locked file says so.
+     - lock check of r35

@@ -342,3 +342,82 @@ hold slack from a ``scan_in`` port is +14.1 ps at SS, +6.8 ps at TT and
 views read +1.7 ps and +5.3 ps at FF. The chip's own driver
 and wire add delay to that path, and the chip level must check hold at the
 scan inputs with them in place.
+
+Derivative in a 3:1 outline
+---------------------------
+
+``lpl_3to1`` is the level for a strip 91 um tall. It has the ports, pin edges,
+port budgets, registers and modes of the 1.35 GHz grade, with the changed
+design's function (CTRL bit 2, FAST_FALL), and runs ``core_clk`` at 1.35 GHz
+at SS. ``make LEVEL=lpl_3to1 handoff`` writes its views into
+``build/lpl_3to1/handoff/``, the same set as above named ``lpl_3to1`` in place
+of ``lpl`` (``lpl_3to1.gds``, ``lpl_3to1.lef``, ``lpl_3to1_ss.lib`` and so on).
+The macro in every view is ``lpl``. Figures below are from its sign-off run
+r35 and the flow's final report of that layout.
+
+The die is 272.97 x 90.99 um. Positions are in um from the die's south-west
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - position
+   * - ``vi_data``, ``vi_valid``, ``vi_sof``, ``vi_eol``, ``vi_eof``
+     - west
+     - y 5.1 to 41.7
+   * - ``vo_data``, ``vo_valid``, ``vo_sof``, ``vo_eol``, ``vo_eof``
+     - east
+     - y 5.1 to 41.7, each at the height of its ``vi_*`` bit
+   * - ``core_clk``
+     - south
+     - x 128.1
+   * - ``hclk``, ``hresetn``, ``core_rst_n``
+     - south
+     - x 151.3 to 151.5
+   * - AHB-Lite
+     - south
+     - x 151.6 to 188.3
+   * - ``scan_mode``, ``scan_en``
+     - south
+     - x 166.0, x 23.7
+   * - ``scan_out``
+     - south
+     - x 176.8 to 180.5
+   * - ``scan_in``
+     - south
+     - spread from x 0.7 to 272.2, each near the start of its chain
+
+The pixel latency is 7 core cycles at 4.0 pixels per cycle, at GAMMA_ENTRIES
+8, 32 and 40 (``make LEVEL=lpl_3to1 bench-params``). The video input wires
+run from the west pins to the input port registers beside the estimator, near
+the middle of the die, and met the 300 ps input budget in the sign-off run.
+The rail loop has +72.9 ps of setup slack into the headroom counters and
++315.2 ps out of them on the final layout at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - SRAM macros
+     - 37.1
+   * - sequential cells
+     - 9.3
+   * - combinational cells
+     - 7.4
+   * - clock network
+     - 4.7
+   * - total
+     - 58.4
+   * - static drop inside the block
+     - 1.38% (9.6 mV)
+
+Power and drop were counted over the same test frame as the 1.35 GHz grade's
+and carry the same SRAM estimate. The register insertion delay at SS runs from
+211.0 to 233.0 ps (range 22.0 ps), and the input and output port registers lie
+within 8.3 ps of the mean. The clocks of zone banks 0 and 1 land 75.7 ps after
+the register mean, the others from 55.4 ps before to 19.0 ps before it. The
+hold of the video and scan inputs without a port driver was not read from the
+derivative's views; the chip level should check it as for the 1.35 GHz grade.

@@ -6,6 +6,13 @@ slave, and what is seen at the ports and registers wherever two requests meet
 on one register or resource. The function behind the registers is in the
 Earwig-LPL specification.
 
+Every level has these ports on the same edges. The bases ``lpl`` and
+``lpl_1500`` have CTRL bits 0 and 1. The changed designs ``lpl_eco`` and
+``lpl_1500_eco`` and the derivative ``lpl_3to1`` also have CTRL bit 2
+(FAST_FALL), marked below as the changed design's; the derivative has it from
+synthesis and runs at 1.35 GHz. Each level's views are named after it, and the
+macro in every view is ``lpl``.
+
 Ports
 -----
 

@@ -10,7 +10,8 @@ pixel is multiplied by a gain interpolated bilinearly from the zone gains.
 
 The block is one flat hard macro in ASAP7, built in two speed grades from the
 same RTL: 1.35 GHz and 1.5 GHz at the slow corner (SS, 0.63 V, 100 C), with
-hold also checked at the fast corner. Ports,
+hold also checked at the fast corner. A derivative of the 1.35 GHz grade in a
+3:1 outline is laid out from the same scripts. Ports,
 registers and the outcome of every access are given in the interface
 description (Earwig-LPL interface). This document gives the function, the
 number formats, the pipeline, the vertical blank sequence, the memories, the
@@ -620,6 +621,8 @@ Floorplan
 ---------
 
 The RTL was frozen at commit ``311e95b``; the outline below follows from it.
+Both grades keep it. The derivative of release 1.4 has an outline of its own
+(section Derivative in a 3:1 outline).
 
 The outline is a 2:1 rectangle with its long axis west to east, sized for 63%
 utilization of cells and macros. At the synthesis of r07 (GAMMA_ENTRIES = 32)
@@ -794,3 +797,114 @@ point, and its cells ``spare_<unit>_<nn>_<type>_<k>``, with the type one of
 ``sdf``, ``nand2``, ``nor2``, ``inv``, ``aoi22``, ``oai21``, ``xor2`` and
 ``buf``, and the tie ``spare_<unit>_<nn>_tielo``. A change script takes the
 nearest spare of a type whose inputs are all still on its tie net.
+
+Derivative in a 3:1 outline
+---------------------------
+
+Release 1.4 adds the level ``lpl_3to1`` for a timing controller that places
+the limiter in a strip 91 um tall. It is a new layout of the 1.35 GHz grade:
+the same ports, pin edges, port budgets, driver and load, ``core_clk`` at
+740.7 ps at SS and ``hclk`` at 5 ns, in the modes ``func`` and ``shift``. Its
+function is the changed design's. It is built from the RTL with the FAST_FALL
+patch applied, so CTRL bit 2 is present from synthesis in the same register
+boundaries as the metal change, and the patched model, testbench and
+equivalence hold for it. GAMMA_ENTRIES is 32 and the pixel latency 7 cycles,
+since the codes pass five registers before any logic and no stage is added.
+The macro in every view is ``lpl``, and the views are named ``lpl_3to1``.
+
+Outline
+~~~~~~~
+
+The die must stay within the 2:1 block's footprint (24,869 um2) and be at
+most 91.0 um tall, with a width 2.99 to 3.01 times its height. The floorplan
+script keeps the top and bottom core margins at 1.08 um and sets the side
+margins to the core margin over the core aspect, 3.24 um at 3:1. A core of
+329 rows (88.83 um) and 4,935 sites (266.49 um) then gives a die of
+272.97 x 90.99 um, 24,837 um2, with an aspect of 3.000. One row more would
+make a die 91.26 um tall. The core is 23,672 um2 against 23,915 um2 in the 2:1
+block, and cells and macros fill 62.5% of it at the floorplan (63% in the 2:1
+block).
+
+Floorplan
+~~~~~~~~~
+
+The macro row keeps its order and pin channels along the north edge: the zone
+banks from the west core edge to x = 94.1 um, the gain banks from
+x = 226.3 um to the east core edge. The macros are 42 um tall, so the row's
+bottom lies at y = 47.9 um, and 44.7 um of rows remain under it below the
+halo, against 65 um in the 2:1 block. Between the two groups 132.2 um of
+full-height rows stand open.
+
+The cells are placed by the placer alone, as in the 2:1 block. The placer
+puts the allocator and the configuration registers in the band under the zone
+banks, the allocator reading its banks from directly below, with the zone
+accumulator in the rows at the channels' feet. The estimator, whose 7,820
+flops and table logic take about 4,900 um2, does not fit the band (about
+3,000 um2 of cells at the placement density) and takes the full-height rows
+of the middle section, with its gamma tables between its lanes and the input
+port registers at its south edge. The rate limiter lies under its gain banks,
+and the upsampler and the gain stage east of the estimator, with the output
+registers at the east edge. The AHB-Lite slave stays at the south centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - place (x, 10th to 90th percentile of cells)
+   * - allocator
+     - band under the zone banks, x = 11 to 114 um
+   * - configuration registers
+     - band under the zone banks and the west of the middle section, x = 55
+       to 170 um
+   * - zone accumulator
+     - rows under zone banks 5 to 7, x = 59 to 101 um
+   * - estimator (lanes and gamma tables)
+     - middle section, full height, x = 120 to 201 um
+   * - input port registers
+     - south of the estimator, x = 131 to 204 um
+   * - rate limiter
+     - under gain bank 0, x = 219 to 250 um
+   * - upsampler, gain stage
+     - east, x = 208 to 265 um
+   * - output port registers
+     - east edge
+   * - AHB-Lite slave
+     - south centre, x = 136 to 164 um
+
+The plan held the estimator to the band and the west part of the middle
+section, with the allocator and registers east of it. Held there during global
+placement, the estimator packed denser than the placer lays it out freely, and
+a sixth of the die asked for more tracks than detailed routing could fill. The
+placer's own arrangement routes with no overflow, so it stands (runs r31 to
+r34).
+
+The pins keep their edges: video in on the west edge and video out on the
+east edge, bit i of each bus at the same height, in a band from 5.1 to 41.7 um
+under the macro row; AHB-Lite, clocks, resets and scan on the south edge, the
+clocks and resets at its centre; none on the north edge. The 124-bit pixel bus
+crosses about 265 um. The video input wires run from the west edge to the
+input port registers beside the estimator, and the pixel path then runs east
+through the upsampler and gain stage to the output registers.
+
+The power grid keeps the 2:1 block's layers, widths and pitches: M1 and M2
+rails, M5 straps every 5.4 um, M6 and M7 straps every 10.8 um, and the M8 and
+M9 mesh every 10.8 um, whose M9 straps are the power pins. The drop follows
+the current per unit area and the strap pitch, which are unchanged, while the
+M9 straps that feed the rows are 91 um long instead of 111.5 um. The static
+drop allowed per rail stays 3% of 0.63 V.
+
+The core clock is built as in the released grades: one tree from the
+south-centre port under a skew bound of 40 ps, gated branches balanced, the
+SRAM gates hung on the tree afterwards. The tree spans about 135 um each way.
+Its insertion range, the port registers' spread and the clock slew are
+measured on the derivative's own layout.
+
+The spare clusters follow the plan of the 2:1 block, on the same 12 um grid
+and with the same reach limits of 24 um for control units and 30 um for
+datapath units. The grid is fitted to the new core in two ways. Centred on the
+core, its top row in the band would touch the macro halo and be dropped, so
+the grid is shifted 0.6 um south and that row stands just under the halo at
+the channels' feet. The checkerboard over the datapath units takes the other
+phase, so that the point at the foot of gain bank 0's west side, where rate
+limiter cells lie in an estimator square, carries a cluster. With the centred
+grid those cells lay 27.6 um from the nearest spare flop.

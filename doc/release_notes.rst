@@ -1,0 +1,456 @@
+Earwig-LPL release notes
+========================
+
+Earwig-LPL is the local peak-luminance limiter of an 8K OLED timing
+controller, one flat hard macro in ASAP7 built in two speed grades from the
+same RTL (the core clock at 1.35 GHz or at 1.5 GHz at the slow corner). Each
+release is a commit whose layouts the sign-off command passed, first with
+``--record`` for each layout and then with ``make signoff`` from a clean
+checkout of the release commit with an empty build folder. The layouts are
+named as their sign-off configurations: ``lpl`` and ``lpl_1500`` are the
+bases of the two grades, and ``lpl_eco`` and ``lpl_1500_eco`` their changed
+designs, and ``lpl_3to1`` is the derivative of release 1.4. Every run named
+below is listed in the runs table with its record.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the derivative ``lpl_3to1`` for a timing controller that
+places the limiter in a strip 91 um tall: the 1.35 GHz grade with the changed
+design's function, CTRL.FAST_FALL synthesized from the patched RTL, laid out
+anew in a 3:1 outline of 272.97 x 90.99 um (Earwig-LPL specification,
+Derivative in a 3:1 outline). The released four levels keep their RTL,
+scripts' results and figures; their final DEF files rebuilt from the release
+1.4 scripts are byte-identical to those of r26 to r29.
+
+The derivative is made by the released layout scripts with its own settings:
+the outline, and a spare grid shifted 0.6 um south with the other checkerboard
+phase, so that every unit stays within the reach limits. The plan's floorplan,
+with the estimator held to the band under the zone banks, did not route in
+three sizes (r31 to r33), so the placer's own arrangement stands, with the
+allocator and registers under the zone banks and the estimator in the middle
+section (r34). With the fitted spare grid the layout was signed off with
+``--record`` (r35): SIGNOFF PASS, 28 checks passed, setup +24.5 ps at SS, hold
++3.5 ps at FF, 58.4 mW, 1.38% IR drop, 68,739 placed cells, insertion range
+22.0 ps and port registers within 8.3 ps of the mean.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``d3f3c4c``. Both grades gain spare cells in their base
+layers: 75 and 76 clusters of 14 RVT cells (two scan flops, NAND2, NOR2, INV,
+AOI22, OAI21, XOR2, BUFx2 and a tie cell), placed after global placement on a
+12 um grid, twice as dense over the control units as over the datapath, and
+fixed (Earwig-LPL specification, Spare cells). Each base was signed off with
+``--record`` (r26 at 1.35 GHz, r27 at 1.5 GHz). On each grade's routed base
+one change of function was then made in metal alone: CTRL bit 2, FAST_FALL,
+lets a zone gain fall to its target in one frame (Earwig-LPL specification,
+Rate limit). The change is kept as patches in ``eco/`` to the RTL and the
+testbench, which ``make`` applies to a copy, and as the change script
+``eco/fast_fall.tcl``, which takes two spare flops and 19 spare gates a grade
+and adds, moves, resizes or removes no cell. Each change has its own sign-off
+configuration (``signoff/lpl_eco.toml``, ``signoff/lpl_1500_eco.toml``) with a
+frozen comparison against its base, and both gave SIGNOFF PASS with
+``--record`` (r28, r29). Then ``make signoff`` from a clean checkout of
+``d3f3c4c`` with an empty build folder rebuilt both bases and both changes,
+byte for byte as r26 to r29, and gave SIGNOFF PASS for all four under the
+command's release bars with the record check passing (r30, 110 minutes).
+Later commits of release 1.3 add only records and documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.35 GHz: 1.2 (r23), 1.3 base (r26), changed (r28)
+     - 1.5 GHz: 1.2 (r24), 1.3 base (r27), changed (r29)
+   * - placed cells (of them spare)
+     - 67,610; 68,650 (1,050); 68,650
+     - 70,789; 71,882 (1,064); 71,882
+   * - cells added, removed, moved, resized by the change
+     - 0, 0, 0, 0 (37 nets rerouted)
+     - 0, 0, 0, 0 (37 nets rerouted)
+   * - layers the change alters
+     - M1 to M6, V1 to V5
+     - M1 to M5, V1 to V4
+   * - hold cells
+     - 573; 719; 719
+     - 524; 614; 614
+   * - cell area
+     - 11,457; 11,603; 11,603 um2
+     - 11,657; 11,826; 11,826 um2
+   * - setup slack at SS
+     - +26.4; +29.0; +29.0 ps
+     - +23.5; +23.8; +23.8 ps
+   * - hold slack at FF (both modes)
+     - +3.6; +2.4; +2.8 ps
+     - +3.6; +3.5; +3.5 ps
+   * - hold slack at SS (both modes)
+     - +16.8; +15.9; +16.8 ps
+     - +19.3; +16.6; +16.6 ps
+   * - rail loop into the counters at SS (flow)
+     - +74.4; +76.2; +76.2 ps
+     - +62.7; +53.5; +53.5 ps
+   * - register insertion range at SS
+     - 33.5; 30.5; 30.2 ps
+     - 25.5; 32.5; 32.5 ps
+   * - port registers from the mean
+     - 8.6; 9.3; 9.4 ps
+     - 8.9; 10.5; 10.5 ps
+   * - slowest clock pin at SS (limit)
+     - 68.5; 66.4; 66.4 ps (74.07)
+     - 56.6; 61.1; 61.1 ps (66.67)
+   * - sequential and clock power (limit)
+     - 13.3; 13.9; 13.9 mW (16.0)
+     - 15.0; 15.6; 15.6 mW (17.8)
+   * - total power
+     - 57.6; 58.3; 58.3 mW
+     - 64.7; 65.3; 65.3 mW
+   * - static IR drop per rail
+     - 1.37%; 1.37%; 1.37%
+     - 1.52%; 1.52%; 1.52%
+   * - SLVT share of the final netlist
+     - 5.6%; 5.5%; 5.5%
+     - 7.6%; 7.0%; 7.0%
+
+Run record r26 explains each base figure that is worse than release 1.2's.
+The spare flops' scan links and the chains restitched over the changed
+placement take the added hold cells. Hold at FF in the 1.35 GHz grade is set
+by a video input whose capture register hangs later in the rebuilt tree. The
+150 and 152 spare flops clock every cycle (0.6 mW of sequential and clock
+power in each grade), and the 1.5 GHz rail loop's worst path runs past three
+spare clusters. Run record r28 gives the change's attempts. The planned force
+behind the lower bound's old next state left no setup slack, so the carry of
+that bit is built again from spares. A route to M3 alone has no access to
+some spare pins. The frozen table lists the layers held, not those altered.
+The changed netlist is proved equal to the patched RTL through the
+synthesized netlist of the patched RTL.
+
+Targets and results at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits are the specification's. The faster grade takes the same ones
+with its period, a tenth and a quarter of it as transition limits, its
+SRAMs' stated power scaled with the clock and 17.8 mW for sequential and
+clock power (the 16.0 mW of the 1.35 GHz grade at the same energy per
+cycle). The changed designs are held to their grade's limits and to their
+own targets: no cell added, removed, moved or resized, and the base layers,
+pins, pin order, outline and the layers above the change unchanged. Figures
+are from runs r26 and r28 (1.35 GHz base and changed) and r27 and r29
+(1.5 GHz). Where the change moves a figure, base and changed are given in
+that order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit (1.35 GHz; 1.5 GHz)
+     - 1.35 GHz
+     - 1.5 GHz
+   * - core clock at SS (0.63 V, 100 C), setup
+     - 740.7 ps; 666.67 ps, slack >= 0
+     - +29.0 ps
+     - +23.8 ps
+   * - hold at FF and SS, both modes
+     - slack >= 0
+     - +2.4 / +2.8 ps at FF, +15.9 / +16.8 ps at SS
+     - +3.5 ps at FF, +16.6 ps at SS
+   * - fabric clock
+     - 5 ns
+     - met
+     - met
+   * - throughput
+     - 4 pixels per cycle at GAMMA_ENTRIES 8 to 40
+     - 4.0 at 8, 32 and 40
+     - 4.0 at 8, 32 and 40
+   * - pixel latency, input to output port register
+     - at most 8 cycles
+     - 7 cycles at 8, 32 and 40
+     - 7 cycles at 8, 32 and 40
+   * - rail loop (one-cycle headroom update), final layout at SS
+     - slack >= 0
+     - +76.2 ps into the counters, +330.5 / +330.2 ps out
+     - +53.5 ps into the counters, +265.8 ps out
+   * - core_clk register insertion range
+     - at most 60 ps at SS
+     - 30.5 / 30.2 ps at SS
+     - 32.5 ps at SS
+   * - port registers from the mean arrival
+     - within 30 ps
+     - within 9.3 / 9.4 ps at every corner
+     - within 10.5 ps at every corner
+   * - clock slew on the trees, every corner and mode
+     - 74.07 ps; 66.67 ps
+     - 66.4 ps (SS)
+     - 61.1 ps (SS)
+   * - hold cells
+     - at most 2,000
+     - 719
+     - 614
+   * - sequential and clock network power
+     - 16.0 mW; 17.8 mW
+     - 13.9 mW
+     - 15.6 mW
+   * - SLVT share of the final netlist's logic cells
+     - at most 35%
+     - 5.5%
+     - 7.0%
+   * - cells added, removed, moved or resized by the change
+     - none
+     - none (37 nets rerouted)
+     - 0, 0, 0, 0 (37 nets rerouted)
+   * - outline
+     - die at most 24,869 um2, aspect 1.99 to 2.01
+     - 223.02 x 111.51 um (24,869 um2, 2.00)
+     - the same
+   * - utilization of the frozen outline
+     - 63% at RTL freeze, not more since
+     - 61.9% at the floorplan, 66.4% placed
+     - 62.8% at the floorplan, 67.3% placed
+   * - placed cells
+     - about 68,000 (measured; planned 80,000)
+     - 68,650, of them 1,050 spare
+     - 71,882, of them 1,064 spare
+   * - static IR drop per rail
+     - at most 3%
+     - 1.37% (9.6 mV), estimate
+     - 1.52% (10.6 mV), estimate
+   * - router and DRC violations
+     - none
+     - 0 router, 0 deck
+     - 0 router, 0 deck
+
+The RTL was frozen at commit ``311e95b`` for release 1.0, when the
+synthesized cells took 10,855 um2 with every flop counted as its scan flop
+and the ten macros 4,213 um2, so 63% utilization set a core of
+218.70 x 109.35 um in a die of 223.02 x 111.51 um. Both grades keep that
+outline. Release 1.1 changed the RTL for power alone, and release 1.2 leaves
+it as it was.
+
+Closed and open at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed at release 1.3, for both grades' bases (r26, r27) and both changed
+designs (r28, r29, r30): setup and hold in both modes at every corner,
+clocks and port skew, the register insertion range and clock slew, electrical
+limits, constraints and exceptions, crossings, equivalence of the routed
+netlist with the synthesized netlist and with the RTL (the patched RTL for
+the changed designs), the testbench on the RTL and on both netlists from
+random starts, the testbench at GAMMA_ENTRIES 8, 32 and 40 at each grade's
+clock, coverage (99.8% of lines, 99.3% of branches), mutants (29 of 30,
+control 19 of 20), routing, DRC and LVS as the kit allows, the power grid and
+static IR drop, the throughput and latency goals, the outline goals, the
+frozen comparison of each change with its base (no cell added, removed,
+moved or resized, and the base layers, pins, pin order, outline and the
+layers above the change kept), the rail loop on the final layout, scan shift
+through all 16 chains, known control outputs after reset, the spare cells'
+count, mix, ties, places, clocks, chains and reach, the hand-off views of
+both modes, and the hold cell, power and SLVT targets. ``signoff/pending`` is
+empty.
+
+Open, or resting on estimates:
+
+- The spare cells take 0.59% of the core (140 and 142 um2), where the plan
+  expected under half a point. The count of about 75 clusters is the plan's
+  70 on a 12 um grid, and a coarser grid gave fewer than planned.
+- The sign-off command's frozen table names the layers that a change must
+  leave as they are, so each change configuration lists the layers above the
+  change (V6 to M9 at 1.35 GHz, V5 to M9 at 1.5 GHz) and the altered layers
+  (M1 to M6, M1 to M5) are named in the run record and the integration notes.
+  M1 is among them because every new via to a cell pin has a pad there.
+- The reset of the active FAST_FALL copy cannot be seen at the ports. The
+  next commit reloads it from the pending copy before any gain could show
+  it, so a mutant that removes it survives the testbench. The change script's
+  own check of each next-state function and the equivalence proofs cover it.
+- The project's equivalence check of a changed netlist runs against the
+  synthesized netlist of the patched RTL, with the two taken spare flops
+  named as the registers they stand for, and that netlist is proved equal to
+  the patched RTL. Against the patched RTL directly the check gave no answer
+  (r28).
+- The SRAMs have typical-only views, so every figure that depends on them
+  (their paths, power and IR drop) is an estimate, with a 10% derate on their
+  timing.
+- Power counts each SRAM's own Liberty power and adds the stated per-instance
+  power (3 and 5 mW at 1.35 GHz, 3.34 and 5.56 mW at 1.5 GHz), so the total
+  and the drop are pessimistic. The SRAMs' Liberty clock energy is drawn only
+  in cycles that enable them, since each is clocked through a gate on its
+  chip enable.
+- Power and IR drop come from about 3 us of active video in a testbench frame
+  of 512 x 32 pixels, not from a full 8K frame.
+- The DRC deck ran on a sample of 56 of the die's 276 windows, as the command
+  does for a die of this size.
+- The synthesis at GAMMA_ENTRIES 8 and 40 was not placed or routed. The
+  outline is frozen for 32 entries.
+- Hold at FF passes with +2.4 ps (1.35 GHz base), +2.8 ps (its change) and
+  +3.5 ps (1.5 GHz base and change) left. Without the specified port driver,
+  which the timing views leave out, hold from the video inputs reads +0.7 to
+  +2.2 ps at FF in release 1.3's views (release 1.2's 1.5 GHz views read
+  -4.6 ps at SS), and hold from the scan inputs is thin in both grades. The
+  chip level must check both with its drivers in place (integration notes,
+  Timing and Timing scan shift).
+- The SRAM clocks land -78.4 to +40.6 ps from the register mean at SS in
+  the 1.35 GHz base (release 1.2: -80.3 to +9.8 ps) and -58.8 to +4.3 ps in
+  the 1.5 GHz base, against an aim of 30 ps ahead. The tap hookup chooses
+  among tree nets within reach and within the slew budget, so its aim is
+  coarse (r22). In the rebuilt 1.35 GHz tree zone bank 3's tap took a net
+  that lands 40.6 ps after the mean, and why no net nearer the aim was within
+  reach was not traced. Its paths pass at sign-off (r26).
+- The scan chains keep their order by location. Ordering them after the
+  clock tree (r18, kept on the branch ``scan-order``) was measured against
+  the release 1.0 flow only.
+- Mutants: the command lists two survivors, the rate limiter's start-up
+  sweep flag held low in the gain banks' write enable, which no displayed
+  slot depends on, and in control logic a zone bank's chip enable held high,
+  whose extra reads are never sampled. It set aside a third, the chip enable
+  held high at a zone bank's macro pin, which the bank's own clock gate makes
+  harmless.
+- The locked limits give ``cells = 160000`` as the planned cell count, while
+  the specification planned about 80,000 and the block places about 68,000
+  to 71,000. Nothing fails under it, so there is no pending row, but the
+  limit misstates the plan.
+
+Continuous integration at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` runs the lock, design, testbench, coverage and mutants checks,
+the testbench at 8, 32 and 40 and at the 1.5 GHz clock, and both grades'
+flows at full size through the ECO stage side by side. Each flow has the
+floorplan and scan checks, the early sign-off of the placed design, the
+router, slack and rail loop checks, the SLVT share of the final netlist and
+the routed netlist's equivalence. Then each grade's metal-only change is
+built with the frozen check, the router, slack, rail loop and SLVT checks and
+its equivalence, and the function checks of the patched design are run.
+``make ci`` is what ``.ci/run`` calls, and each CI run builds in a new, empty
+folder. At commit ``232fdde`` of release 1.3, ``.ci/run`` from a fresh clone
+with an empty home folder passed in 1,312 s (limit 30 minutes), with a
+sign-off run of the command going on beside it. Release 1.2's CI took 536 s
+(r25).
+
+Hand-off views at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes a grade's views into its ``handoff/`` folder, and
+``make ECO=1 handoff`` the changed design's into ``build/lpl_eco/handoff/``
+or ``build/lpl_1500_eco/handoff/``. They are named after the grade, ``lpl``
+for 1.35 GHz and ``lpl_1500`` for 1.5 GHz, below as NAME. They are
+``NAME.gds`` (layout), ``NAME.lef`` (abstract), ``NAME.v`` (routed netlist
+with scan), ``NAME_ss.lib``, ``NAME_tt.lib`` and ``NAME_ff.lib`` (timing, one
+view per corner), ``NAME_ss.spef``, ``NAME_tt.spef`` and ``NAME_ff.spef``
+(parasitics), ``NAME.sdc`` (constraints), and for scan shift
+``NAME_shift_ss.lib``, ``NAME_shift_tt.lib``, ``NAME_shift_ff.lib`` and
+``NAME_shift.sdc``. The macro in every view is ``lpl``.
+``scripts/check_handoff.py`` requires the abstract to match the die and carry
+every port bit and both supplies on M9, each Liberty view to read back
+without an error or a warning and name every port bit, each shift view to
+time every ``scan_out`` bit, and the constraints of each mode to carry both
+clocks at the periods of their source, propagated, the source's case
+analysis, both port delays on every port bit and no driving cell. The
+integration notes give each grade's latency, clock, loop, power and IR
+figures.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``8b3e740``. It adds the 1.5 GHz grade beside the
+1.35 GHz one. The new grade has the same RTL as release 1.1, the same cycle
+behaviour, ports, port budgets and outline, and is synthesized, placed and
+repaired for 666.67 ps (runs r21 and r22). Both grades' constraints now
+derive the transition limits from their own functional period, and both hang
+each SRAM's clock gate on the tree through a tap buffer beside a tree driver,
+so that no clock pin hangs on a long branch of a shared net. The sign-off
+command gave SIGNOFF PASS with ``--record`` on both grades' layouts, built at
+commit ``19dd38f`` (r23 for 1.35 GHz, r24 for 1.5 GHz). Then ``make signoff``
+from a clean checkout of ``8b3e740`` with an empty build folder rebuilt both
+grades and gave SIGNOFF PASS for each under the command's release bars with
+the record check passing (r25). Later commits of release 1.2 add only records
+and documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1, 1.35 GHz (r19)
+     - release 1.2, 1.35 GHz (r23)
+     - release 1.2, 1.5 GHz (r24)
+   * - placed cells
+     - 67,761
+     - 67,610
+     - 70,789
+   * - synthesized cells
+     - 58,291
+     - 58,291
+     - 60,406
+   * - hold cells
+     - 797
+     - 573
+     - 524
+   * - cell area
+     - 11,469 um2
+     - 11,457 um2
+     - 11,657 um2
+   * - wire length
+     - 431,010 um
+     - 430,625 um
+     - 437,313 um
+   * - setup slack at SS
+     - +25.6 ps
+     - +26.4 ps
+     - +23.5 ps
+   * - hold slack at FF, at SS (both modes)
+     - +1.1 ps, +16.9 ps
+     - +3.6 ps, +16.8 ps
+     - +3.6 ps, +19.3 ps
+   * - power, total
+     - 57.9 mW
+     - 57.6 mW
+     - 64.7 mW
+   * - SRAM macros
+     - 37.1 mW
+     - 37.1 mW
+     - 41.2 mW
+   * - sequential cells and clock network
+     - 13.5 mW (9.0 and 4.5)
+     - 13.3 mW (9.0 and 4.3)
+     - 15.0 mW (10.0 and 5.0)
+   * - combinational cells
+     - 7.2 mW
+     - 7.2 mW
+     - 8.6 mW
+   * - static IR drop per rail
+     - 1.37% (9.6 mV)
+     - 1.37% (9.6 mV)
+     - 1.52% (10.6 mV)
+   * - rail loop into / out of the counters at SS
+     - +82.8 / +335.1 ps
+     - +74.4 / +332.6 ps
+     - +62.7 / +259.8 ps
+   * - register insertion range at SS
+     - 36.5 ps
+     - 33.5 ps
+     - 25.5 ps
+   * - slowest clock pin at SS (limit)
+     - 73.0 ps (74)
+     - 68.5 ps (74.07)
+     - 56.6 ps (66.67)
+
+The 1.35 GHz grade keeps or betters release 1.1's figures but for those that
+run record r23 explains. Four are worse. The rail loop has 8.4 ps less into
+the counters (+74.4 ps, a data path 12.6 ps longer after the port load
+buffers moved the placement), hold at SS is 0.1 ps lower, sequential and
+combinational power are 0.003 and 0.02 mW higher, and the SRAM clocks spread
+wider around their aim (80.3 ps ahead to 9.8 ps behind) since the taps choose
+among tree nets within reach and within the slew budget. The slowest clock
+pin of the 1.35 GHz grade reads 68.5 ps at SS (release 1.1: 73.0 ps) at a
+register gate's input in the estimator, and no SRAM hookup wire is longer
+than 40 um.
+
+Releases 1.1 and 1.0
+--------------------
+
+Release 1.1 is commit ``55ff0ae`` (runs r19 and r20) and release 1.0 is
+commit ``49d428b`` (runs r15 and r16), both at 1.35 GHz alone. Either is
+rebuilt with ``git checkout`` of its commit and ``make signoff`` with
+``build/`` linked to an empty folder. The locked limits now also hold the
+1.5 GHz grade's file, which an older checkout lacks, so the lock check fails
+there until ``signoff/lpl_1500.limits.toml`` is copied into it from a later
+release. The 1.35 GHz limits that the older releases are judged by are
+unchanged.
