@@ -2,7 +2,8 @@ Runs
 ====
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
-each grade (rows ``lpl`` for 1.35 GHz and ``lpl_1500`` for 1.5 GHz); the
+each level (rows named after the levels: ``lpl``, ``lpl_1500``, ``lpl_eco``,
+``lpl_1500_eco`` and ``lpl_3to1``); the
 sign-off command writes them with ``--record`` and compares later runs with
 them.
 
@@ -328,3 +329,56 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 11,603 and 11,826 (cells), 23,915 (core)
      - r30-release
+   * - r31
+     - 32
+     - ``lpl_3to1``: estimator, zone accumulator and inputs held to the band
+       and 40 um east during global placement; global route
+     - +25.6 (placed)
+     - 0
+     - not timed
+     - overflow, stopped
+     - not run
+     - 15,666 (design)
+     - r31-derivative-floorplan
+   * - r32
+     - 32
+     - ``lpl_3to1``: zone strip, estimator held to 50 um; detailed route
+       stopped
+     - -283.6 (global route)
+     - -13,364
+     - -17.7
+     - 17% of the die over 115%
+     - 39,415 (router)
+     - 15,644 (design)
+     - r31-derivative-floorplan
+   * - r33
+     - 32
+     - ``lpl_3to1``: zone strip, estimator held to 75 um; detailed route
+       stopped
+     - -242.5 (global route)
+     - -17,418
+     - -26.6
+     - 16% of the die over 115%
+     - 36,810 (router)
+     - 15,636 (design)
+     - r31-derivative-floorplan
+   * - r34
+     - 32
+     - ``lpl_3to1``: free placement, final views; spare check failed
+     - +20.4
+     - 0
+     - +5.1
+     - 1 edge, 1 track
+     - 0
+     - 15,503 (design)
+     - r31-derivative-floorplan
+   * - r35
+     - 32
+     - ``lpl_3to1``: spare grid fitted, sign-off with record
+     - +24.5
+     - 0
+     - +3.5
+     - 0
+     - 0 (deck)
+     - 11,540 (cells), 23,672 (core)
+     - r35-derivative-signoff

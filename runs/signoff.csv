@@ -56,6 +56,25 @@ lpl_1500_eco,setup_slack_ns,0.023767
 lpl_1500_eco,synth_cells,60061
 lpl_1500_eco,timed_endpoints,81738
 lpl_1500_eco,wire_length_um,437647
+lpl_3to1,bench_active_end_ns,40933.3
+lpl_3to1,bench_active_start_ns,37899.4
+lpl_3to1,bench_cycles,55308
+lpl_3to1,bench_latency_cycles,7
+lpl_3to1,bench_pixels_per_cycle,4
+lpl_3to1,cell_area_um2,11540.5
+lpl_3to1,core_area_um2,23672.3
+lpl_3to1,die_area_um2,24837.5
+lpl_3to1,die_aspect,3
+lpl_3to1,excepted_endpoints,338
+lpl_3to1,exceptions,13
+lpl_3to1,hold_slack_ns,0.003505
+lpl_3to1,max_delays_ns,13.9814
+lpl_3to1,period_ns,0.7407
+lpl_3to1,power_mw,58.4368
+lpl_3to1,setup_slack_ns,0.024454
+lpl_3to1,synth_cells,58182
+lpl_3to1,timed_endpoints,81756
+lpl_3to1,wire_length_um,439519
 lpl_eco,bench_active_end_ns,40933.3
 lpl_eco,bench_active_start_ns,37899.4
 lpl_eco,bench_cycles,55308
