@@ -118,7 +118,8 @@ build/eco/stamps/source.%: | build
 # layout, the SLVT share of its final netlist and the equivalence of its routed netlist with the RTL.
 # The changed design follows each grade's base: the metal-only change on the routed base, the
 # frozen comparison with the base, the same checks of its final layout, and its equivalence with
-# the patched RTL. Its function checks run on the patched sources beside the base's.
+# the patched RTL. Its function checks run on the patched sources beside the base's. The derivative
+# runs the same flow and checks as a base, timed, beside them.
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := build/signoff
 
@@ -164,8 +165,8 @@ ci-eco: eco equiv-final
 
 # sign-off
 # Both grades' bases to GDS and the hand-off views, built side by side, then both changed
-# designs on them, then for each of the four in turn the project's own checks of the targets
-# that the command does not measure (floorplan and scan targets, the scan shift and four-state
+# designs on them beside the derivative, then for each of the five in turn the project's own
+# checks of the targets that the command does not measure (floorplan and scan targets, the scan shift and four-state
 # simulations, the testbench over GAMMA_ENTRIES, clock slew at every corner and mode, the rail
 # loop, the router's results and the SLVT share of the final netlist) and the sign-off command
 # under its release bars, which leave nothing open and compare the run's figures with

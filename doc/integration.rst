@@ -9,7 +9,7 @@ what the chip level needs beyond the ports and registers, which the
 Earwig-LPL interface describes. Figures are from release 1.3's bases, the
 sign-off runs r26 (1.35 GHz) and r27 (1.5 GHz) and their layouts, where a
 paragraph does not name another run; the changed designs (r28, r29) keep them
-but where the README's release 1.3 table shows otherwise.
+but where the release notes' release 1.3 table shows otherwise.
 
 Views
 -----

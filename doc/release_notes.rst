@@ -450,7 +450,8 @@ Release 1.1 is commit ``55ff0ae`` (runs r19 and r20) and release 1.0 is
 commit ``49d428b`` (runs r15 and r16), both at 1.35 GHz alone. Either is
 rebuilt with ``git checkout`` of its commit and ``make signoff`` with
 ``build/`` linked to an empty folder. The locked limits now also hold the
-1.5 GHz grade's file, which an older checkout lacks, so the lock check fails
-there until ``signoff/lpl_1500.limits.toml`` is copied into it from a later
-release. The 1.35 GHz limits that the older releases are judged by are
+1.5 GHz grade's and the derivative's files, which an older checkout lacks,
+so the lock check fails there until ``signoff/lpl_1500.limits.toml`` and
+``signoff/lpl_3to1.limits.toml`` are copied into it from a later release. The
+same holds for release 1.3's checkout and the derivative's file. The 1.35 GHz limits that the older releases are judged by are
 unchanged.
