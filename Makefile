@@ -164,11 +164,11 @@ ci-eco: eco equiv-final
 -include tools/census.mk
 
 # sign-off
-# Both grades' bases to GDS and the hand-off views, built side by side, then both changed
-# designs on them beside the derivative, then for each of the five in turn the project's own
-# checks of the targets that the command does not measure (floorplan and scan targets, the scan shift and four-state
-# simulations, the testbench over GAMMA_ENTRIES, clock slew at every corner and mode, the rail
-# loop, the router's results and the SLVT share of the final netlist) and the sign-off command
+# Both grades' bases to GDS and the hand-off views, built side by side, then both changed designs on
+# them beside the derivative, then for each of the five in turn the project's own checks of the
+# targets that the command does not measure (floorplan and scan targets, the scan shift and
+# four-state simulations, the testbench over GAMMA_ENTRIES, clock slew at every corner and mode, the
+# rail loop, the router's results and the SLVT share of the final netlist) and the sign-off command
 # under its release bars, which leave nothing open and compare the run's figures with
 # runs/signoff.csv. The sign-off runs go one at a time, as each takes most of the machine's memory.
 # The changed design has no placement of its own, so its floorplan and scan targets are the base's.
