@@ -419,5 +419,8 @@ and carry the same SRAM estimate. The register insertion delay at SS runs from
 211.0 to 233.0 ps (range 22.0 ps), and the input and output port registers lie
 within 8.3 ps of the mean. The clocks of zone banks 0 and 1 land 75.7 ps after
 the register mean, the others from 55.4 ps before to 19.0 ps before it. The
-hold of the video and scan inputs without a port driver was not read from the
-derivative's views; the chip level should check it as for the 1.35 GHz grade.
+derivative's timing views, written without the port driver, read hold from
+the video inputs of +33.4, +23.8 and +17.9 ps at SS, TT and FF, since the
+input wires are long, and hold from the scan inputs in shift of +31.3, +18.1
+and +6.2 ps (the hand-off sessions of r35). The chip level should check hold
+at the scan inputs with its own drivers in place, as for the released grades.

@@ -72,6 +72,8 @@ mutant survivors are those of the changed designs (the rate limiter's
 start-up flag in the gain banks' write enable, a zone bank's chip enable held
 high); line and branch coverage are 99.8% and 99.3%.
 
-Not checked here: the hold of the video and scan inputs in the derivative's
-own timing views without a port driver, which the integration notes leave to
-the chip level; the DRC deck ran on 56 of the die's 280 windows.
+The hand-off views, written without the port driver, read hold from the
+video inputs of +17.9 ps at FF and from the scan inputs in shift of +6.2 ps
+at FF (``reports/handoff_ff.rpt``, ``reports/handoff_shift_ff.rpt``). Not
+checked here: hold at the chip level with its own drivers; the DRC deck ran
+on 56 of the die's 280 windows.
