@@ -850,14 +850,14 @@ registers at the east edge. The AHB-Lite slave stays at the south centre.
    :header-rows: 1
 
    * - unit
-     - place (x, 10th to 90th percentile of cells)
+     - place in run r35 (x, 10th to 90th percentile of cells)
    * - allocator
      - band under the zone banks, x = 11 to 114 um
    * - configuration registers
      - band under the zone banks and the west of the middle section, x = 55
        to 170 um
    * - zone accumulator
-     - rows under zone banks 5 to 7, x = 59 to 101 um
+     - rows under zone banks 5 to 7, x = 61 to 101 um
    * - estimator (lanes and gamma tables)
      - middle section, full height, x = 120 to 201 um
    * - input port registers
