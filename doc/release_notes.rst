@@ -34,6 +34,14 @@ section (r34). With the fitted spare grid the layout was signed off with
 +3.5 ps at FF, 58.4 mW, 1.38% IR drop, 68,739 placed cells, insertion range
 22.0 ps and port registers within 8.3 ps of the mean.
 
+Release 1.4 is commit ``9cd2c91``. ``make signoff`` from a clean checkout of
+it with an empty build folder rebuilt all five levels, the four released ones
+byte for byte as r26 to r29 and the derivative as r35, and gave SIGNOFF PASS
+for each under the release bars, with the lock check and the record check
+(21 of 21 figures each) passing (r36, 8,094 s). CI from a fresh clone of
+``2027b1b`` with an empty home folder passed in 1,151 s, the derivative's flow
+through the ECO stage taking 721 s of it beside the released levels' flows.
+
 Release 1.3
 -----------
 

@@ -382,3 +382,14 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 11,540 (cells), 23,672 (core)
      - r35-derivative-signoff
+   * - r36
+     - 32
+     - make signoff from a clean checkout of release 1.4, both bases, both
+       changes and the derivative, release bars
+     - +29.0, +23.8, +29.0, +23.8, +24.5
+     - 0
+     - +2.4, +3.5, +2.8, +3.5, +3.5
+     - 0
+     - 0 (deck)
+     - 11,603, 11,826 and 11,540 (cells)
+     - r36-release
