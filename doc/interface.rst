@@ -8,9 +8,10 @@ Earwig-LPL specification.
 
 Every level has these ports on the same edges. The bases ``lpl`` and
 ``lpl_1500`` have CTRL bits 0 and 1. The changed designs ``lpl_eco`` and
-``lpl_1500_eco`` and the derivative ``lpl_3to1`` also have CTRL bit 2
-(FAST_FALL), marked below as the changed design's; the derivative has it from
-synthesis and runs at 1.35 GHz. Each level's views are named after it, and the
+``lpl_1500_eco`` and the derivatives ``lpl_3to1`` and ``lpl_par`` also have
+CTRL bit 2 (FAST_FALL), marked below as the changed design's; the derivatives
+have it from synthesis and run at 1.35 GHz. ``lpl_par`` alone has the parity
+status bits, PARITY_LOG and PARITY_TEST. Each level's views are named after it, and the
 macro in every view is ``lpl``.
 
 Ports
@@ -157,10 +158,14 @@ Configuration and commit).
        limit)
    * - 0x004
      - STATUS
-     - 0 OVERRUN, 1 LONG_LINE, 2 EXTRA_LINES, 3 READY
-     - bits 2:0 write 1 to clear, READY read only
+     - 0 OVERRUN, 1 LONG_LINE, 2 EXTRA_LINES, 3 READY, 4 ZONE_PARITY and 5
+       GAIN_PARITY (``lpl_par`` only)
+     - bits 2:0, 4 and 5 write 1 to clear, READY read only
      - 0
-     - sticky events; READY is 1 once the gain sweep after reset is done
+     - sticky events; READY is 1 once the gain sweep after reset is done;
+       ZONE_PARITY and GAIN_PARITY are set by a failing read of a zone word
+       or a gain slot (Earwig-LPL specification, Status, log and test
+       control)
    * - 0x008
      - ZONE_SIZE
      - 10:3 ZONE_W / 8, 25:16 ZONE_H
@@ -222,6 +227,20 @@ Configuration and commit).
      - RW
      - min(4095, 128 i)
      - target gain at granted ratio 128 i
+   * - 0x200
+     - PARITY_LOG (``lpl_par`` only)
+     - 7:0 COUNT, 10:8 CLASS, 14:12 BANK, 23:16 WORD, 25:24 SLOT
+     - read only
+     - 0
+     - first failing read seen while ZONE_PARITY and GAIN_PARITY were 0, and
+       the count of failing reads from it on, saturating at 255
+   * - 0x204
+     - PARITY_TEST (``lpl_par`` only)
+     - 0 ZONE, 1 GAIN
+     - RW, not committed
+     - 0
+     - while a bit is 1, every write to that kind of bank stores its parity
+       inverted
    * - 0x400 + 4e, e < GAMMA_ENTRIES
      - GAMMA_R[e]
      - 9:0 KNOT, 21:10 BASE, 31:22 SLOPE
@@ -243,6 +262,45 @@ Configuration and commit).
 
 EXTENT is updated at each accepted end of frame. It reads the extent that the
 blank sequence uses.
+
+In ``lpl_par`` the parity fields read as follows. In the other levels STATUS
+bits 4 and 5 read 0, and 0x200 and 0x204 are outside the map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PARITY_LOG.CLASS
+     - reader
+     - BANK
+     - SLOT
+   * - 0
+     - zone accumulator
+     - zone bank 0 to 7
+     - 0
+   * - 1
+     - allocator, pass 0
+     - zone bank 0 to 7
+     - 0
+   * - 2
+     - allocator, passes 1 to 8
+     - zone bank 0 to 7
+     - 0
+   * - 3
+     - upsampler
+     - gain bank 0 or 1
+     - lowest failing slot
+   * - 4
+     - pass-0 sweep
+     - gain bank 0 or 1
+     - lowest failing slot
+   * - 5
+     - rate limiter
+     - gain bank 0 or 1
+     - lowest failing slot
+
+WORD is the bank address of the failing word. A zone ``z = r * 64 + c`` lies
+in zone bank ``c mod 8`` at word ``r * 8 + c div 8``, and its gain slot in
+gain bank ``r mod 2``, word ``(r div 2) * 16 + c div 4``, slot ``c mod 4``.
 
 Requests that meet
 ------------------
@@ -275,6 +333,33 @@ Requests that meet
      - both copies of FAST_FALL clear; the fabric reset alone leaves them
    * - STATUS write 1 to clear and the event in the same cycle
      - the event wins; the bit stays 1
+   * - STATUS write that clears ZONE_PARITY or GAIN_PARITY and a failing read
+       of that kind in the same core cycle (``lpl_par``)
+     - the event wins; the bit stays 1
+   * - STATUS write that clears every parity bit that is set, and a failing
+       read in the same core cycle (``lpl_par``)
+     - the bit of the read's kind stays 1, and PARITY_LOG takes that read as
+       its first error with COUNT restarting
+   * - STATUS write that clears one parity bit while the other stays set, and
+       a failing read (``lpl_par``)
+     - PARITY_LOG keeps its first error and COUNT adds the read
+   * - failing reads after COUNT reached 255 (``lpl_par``)
+     - COUNT stays 255; CLASS, BANK, WORD and SLOT keep the first error
+   * - PARITY_TEST write and a bank write in the same core cycle (``lpl_par``)
+     - the bank write uses the old PARITY_TEST; the new value acts from the
+       next core cycle
+   * - PARITY_TEST cleared (``lpl_par``)
+     - words written while it was set keep inverted parity until written
+       again, and raise errors when a reader checks them
+   * - PARITY_TEST written during a commit (``lpl_par``)
+     - acts at once, since it is not a setting; UPDATE does not hold it
+   * - core reset (``lpl_par``)
+     - STATUS, PARITY_LOG and PARITY_TEST clear, and the reset sweep writes
+       good parity to every gain word; reads in flight are not reported; the
+       fabric reset alone leaves all three
+   * - PARITY_TEST.GAIN set during the gain sweep after reset (``lpl_par``)
+     - the words that the sweep writes from the next core cycle on carry
+       inverted parity
    * - start of frame before the blank sequence ends
      - the sequence stops, OVERRUN is set, gains written so far stay,
        unreached zones show the fallback gain

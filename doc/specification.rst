@@ -908,3 +908,132 @@ the channels' feet. The checkerboard over the datapath units takes the other
 phase, so that the point at the foot of gain bank 0's west side, where rate
 limiter cells lie in an estimator square, carries a cluster. With the centred
 grid those cells lay 27.6 um from the nearest spare flop.
+
+Derivative with parity-protected memories
+-----------------------------------------
+
+Release 1.5 adds the level ``lpl_par`` for a timing controller that must
+detect a soft error in the limiter's SRAMs and keep it off the panel. It is
+the 1.35 GHz grade with the changed design's function (CTRL bit 2 present from
+synthesis, as in ``lpl_3to1``) and parity on every memory word, laid out anew
+in a 2:1 outline. Ports, pin edges, port budgets, driver and load, the clocks,
+the modes, GAMMA_ENTRIES (32) and the pixel latency (7 cycles) are those of
+``lpl``, and no port is added, so the derivative is pin-compatible. The macro
+in every view is ``lpl``, and the views are named ``lpl_par``.
+
+The parity logic is selected by the parameter ``PARITY`` of ``lpl``, which is
+1 when the RTL is read with the macro ``LPL_PARITY`` defined and 0 otherwise.
+The released levels are built without it, and their netlists do not change.
+
+Memory words
+~~~~~~~~~~~~
+
+The eight zone banks are ``fakeram7_256x34`` macros (8.93 x 42 um, the
+256x32's timing), each behind its wrapper ``lpl_sram_256x34``. The gain banks
+stay ``fakeram_256x64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - parity
+   * - zone word
+     - 33 peak parity, 32 load parity, 31:22 peak, 21:0 load
+     - bit 33 makes bits 33 and 31:22 even, bit 32 makes bits 32 and 21:0 even
+   * - gain slot (16 bits, four a word)
+     - 15:14 zero, 13 parity, 12 written flag, 11:0 gain
+     - bit 13 makes bits 13:0 even
+
+The reset sweep therefore writes 0x2800 to every slot (gain 0x800, flag 0,
+parity 1). Every write generates fresh parity, unless PARITY_TEST asks for
+it inverted.
+
+Checking and outcome
+~~~~~~~~~~~~~~~~~~~~
+
+Parity is checked on every read whose data is used and on no read whose data
+is discarded. The zone banks are not cleared after reset, so reads that the
+released design makes of words that the frame has not written are not
+checked: the allocator's reads of zones outside the last frame's extent, which
+it takes as load 0 and peak 0, and an accumulator read of a column that the
+zone row's first line did not reach. A read is one word of one bank by one
+reader. The readers are numbered by class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - reader and checked reads
+     - outcome of a failing read
+   * - 0
+     - accumulator, adding a segment on a line after the zone row's first,
+       for a column that the row's first line reached
+     - the word is taken as a full-white zone (load 0x3FFFFF, peak 1023),
+       and the saturated sum is written back with good parity
+   * - 1
+     - allocator, pass 0, zones inside the extent
+     - the word is taken as a full-white zone in the request and the global
+       sum
+   * - 2
+     - allocator, passes 1 to 8, zones inside the extent
+     - the zone is granted nothing in that pass, charges no rail, and its
+       target is not updated, so its gain slot stays as it stands
+   * - 3
+     - upsampler, each slot whose gain it would use (the last blank finished
+       pass 0)
+     - the slot shows the fallback gain that is displayed now, as a slot
+       with written flag 0
+   * - 4
+     - pass-0 sweep, each slot, when it keeps written slots (the last blank
+       finished pass 0)
+     - the slot is taken as the fallback gain that the last frame displayed,
+       with flag 0, and written back with fresh parity
+   * - 5
+     - rate limiter, every slot of every gain word that it fetches in passes
+       1 to 8
+     - the slot is replaced in the limiter's copy by the fallback gain that
+       the last frame displayed, with flag 0 and fresh parity; a zone granted
+       in that pass steps from it, and a zone not granted is written back
+       with it
+
+A full-white zone is the most current a zone can draw, so a bad statistic in
+the accumulator or in pass 0 can only lower the global scale. A zone whose
+word fails in a class pass is handled like a zone that an overrun leaves
+unreached: a zone not yet granted in the blank keeps its swept slot (flag 0)
+and shows the new fallback gain, and a zone granted earlier in the blank from
+a good read keeps that grant. Only pass 0 takes a failing word as full-white,
+because a substitute that matched a later class would grant and step the zone
+a second time, with a request that the global sum never held.
+
+A failing gain slot is never written back. The sweep and the rate limiter
+write the substitute in its place, so the failed bits are gone from the bank
+after the blank, and the limiter steps from the gain that was on the panel
+rather than from the failed value. A bad slot that the upsampler reads shows
+the fallback gain for at most the rest of the frame, until the next sweep
+rewrites it.
+
+Status, log and test control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.ZONE_PARITY`` (bit 4) is set by a failing read of class 0, 1 or 2,
+and ``STATUS.GAIN_PARITY`` (bit 5) by one of class 3, 4 or 5. Both are sticky
+and cleared by writing 1, as the other events.
+
+``PARITY_LOG`` holds the first failing read seen while both bits were clear:
+its class, bank (zone bank 0 to 7 or gain bank 0 or 1), word (the bank
+address) and slot (the lowest failing slot of a gain word, 0 for a zone word).
+``COUNT`` starts at the number of failing reads in that cycle and adds every
+later failing read, saturating at 255. A STATUS write that clears every parity
+bit that is set re-arms the log, and a failing read in the same cycle as that
+write is logged as the first. Where several reads fail in the first cycle, the
+log takes the lowest class, then the lowest bank. The log keeps its contents
+until the next first error.
+
+``PARITY_TEST`` is a test control, not a setting: it is not committed and acts
+from the core cycle after the write. While its bit 0 is 1, every zone bank
+write stores both parity bits inverted. While its bit 1 is 1, every gain bank
+write (reset sweep, blank sweep and rate limiter) stores the parity bit of
+every slot inverted. Words written meanwhile keep the inverted parity until
+they are written again. A core reset clears STATUS, PARITY_LOG and
+PARITY_TEST, and the fabric reset alone leaves them.
