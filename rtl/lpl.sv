@@ -1,5 +1,10 @@
 module lpl #(
-  parameter int GAMMA_ENTRIES = 32
+  parameter int GAMMA_ENTRIES = 32,
+`ifdef LPL_PARITY
+  parameter bit PARITY = 1'b1
+`else
+  parameter bit PARITY = 1'b0
+`endif
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -150,6 +155,11 @@ module lpl #(
     .resp_word         (resp_word)
   );
 
+  // parity events of the memory reads, in the order of class and then bank
+  logic [6:0]       parity_fail;
+  logic [6:0][15:0] parity_record;
+  logic [1:0]       parity_test;
+
   // registers
   logic         ev_overrun;
   logic         ev_long_line;
@@ -178,7 +188,8 @@ module lpl #(
   logic [395:0] cfg_r2g;
 
   lpl_regs #(
-    .GAMMA_ENTRIES (GAMMA_ENTRIES)
+    .GAMMA_ENTRIES (GAMMA_ENTRIES),
+    .PARITY        (PARITY)
   ) u_regs (
     .clk                 (core_clk),
     .rst                 (rst),
@@ -215,7 +226,10 @@ module lpl #(
     .cfg_rail_limit      (cfg_rail_limit),
     .cfg_rail_map        (cfg_rail_map),
     .cfg_curve           (cfg_curve),
-    .cfg_r2g             (cfg_r2g)
+    .cfg_r2g             (cfg_r2g),
+    .parity_fail         (parity_fail),
+    .parity_record       (parity_record),
+    .parity_test         (parity_test)
   );
 
   // statistics path
@@ -229,6 +243,7 @@ module lpl #(
   logic [2:0]  alloc_rd_bank;
   logic [7:0]  alloc_rd_addr;
   logic [31:0] alloc_rd_data;
+  logic        alloc_rd_fail;
 
   lpl_estimator #(
     .GAMMA_ENTRIES (GAMMA_ENTRIES)
@@ -257,7 +272,9 @@ module lpl #(
     .est_peak       (est_peak)
   );
 
-  lpl_zone_acc u_zone_acc (
+  lpl_zone_acc #(
+    .PARITY (PARITY)
+  ) u_zone_acc (
     .clk            (core_clk),
     .rst            (rst),
     .scan_en        (scan_en),
@@ -274,10 +291,14 @@ module lpl #(
     .alloc_rd_bank  (alloc_rd_bank),
     .alloc_rd_addr  (alloc_rd_addr),
     .alloc_rd_data  (alloc_rd_data),
+    .alloc_rd_fail  (alloc_rd_fail),
     .last_col       (last_col),
     .last_row       (last_row),
     .ev_long_line   (ev_long_line),
-    .ev_extra_lines (ev_extra_lines)
+    .ev_extra_lines (ev_extra_lines),
+    .parity_invert  (parity_test[0]),
+    .parity_fail    (parity_fail[0]),
+    .parity_record  (parity_record[0])
   );
 
   // blank sequence
@@ -299,7 +320,9 @@ module lpl #(
   logic        target_update;
   logic [11:0] target_gain;
 
-  lpl_alloc u_alloc (
+  lpl_alloc #(
+    .PARITY (PARITY)
+  ) u_alloc (
     .clk              (core_clk),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -317,6 +340,7 @@ module lpl #(
     .alloc_rd_bank    (alloc_rd_bank),
     .alloc_rd_addr    (alloc_rd_addr),
     .alloc_rd_data    (alloc_rd_data),
+    .alloc_rd_fail    (alloc_rd_fail),
     .ev_overrun       (ev_overrun),
     .fallback_gain    (fallback_gain),
     .slots_valid      (slots_valid),
@@ -327,10 +351,14 @@ module lpl #(
     .target_fetch     (target_fetch),
     .target_valid     (target_valid),
     .target_update    (target_update),
-    .target_gain      (target_gain)
+    .target_gain      (target_gain),
+    .parity_fail      (parity_fail[1]),
+    .parity_record    (parity_record[1])
   );
 
-  lpl_rate u_rate (
+  lpl_rate #(
+    .PARITY (PARITY)
+  ) u_rate (
     .clk            (core_clk),
     .rst            (rst),
     .scan_en        (scan_en),
@@ -350,7 +378,10 @@ module lpl #(
     .up_rd_addr1    (up_rd_addr1),
     .up_rd_data0    (up_rd_data0),
     .up_rd_data1    (up_rd_data1),
-    .ready          (ready)
+    .ready          (ready),
+    .parity_invert  (parity_test[1]),
+    .parity_fail    (parity_fail[6:4]),
+    .parity_record  (parity_record[6:4])
   );
 
   // pixel output path
@@ -361,7 +392,9 @@ module lpl #(
   logic [119:0] s4_data;
   logic [47:0]  s4_gain;
 
-  lpl_upsample u_upsample (
+  lpl_upsample #(
+    .PARITY (PARITY)
+  ) u_upsample (
     .clk           (core_clk),
     .rst           (rst),
     .s0_valid      (s0_valid),
@@ -387,7 +420,9 @@ module lpl #(
     .s4_eol        (s4_eol),
     .s4_eof        (s4_eof),
     .s4_data       (s4_data),
-    .s4_gain       (s4_gain)
+    .s4_gain       (s4_gain),
+    .parity_fail   (parity_fail[3:2]),
+    .parity_record (parity_record[3:2])
   );
 
   lpl_gain u_gain (

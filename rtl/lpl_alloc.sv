@@ -1,4 +1,6 @@
-module lpl_alloc (
+module lpl_alloc #(
+  parameter bit PARITY = 1'b0
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -16,6 +18,7 @@ module lpl_alloc (
   output logic [2:0]   alloc_rd_bank,
   output logic [7:0]   alloc_rd_addr,
   input  logic [31:0]  alloc_rd_data,
+  input  logic         alloc_rd_fail,
   output logic         ev_overrun,
   output logic [11:0]  fallback_gain,
   output logic         slots_valid,
@@ -26,7 +29,9 @@ module lpl_alloc (
   output logic         target_fetch,
   output logic         target_valid,
   output logic         target_update,
-  output logic [11:0]  target_gain
+  output logic [11:0]  target_gain,
+  output logic         parity_fail,
+  output logic [15:0]  parity_record
 );
 
   // schedule, in cycles from the end-of-frame group
@@ -214,12 +219,57 @@ module lpl_alloc (
     end
   end
 
+  // parity of the zone word, checked inside the extent only
+  // A failing word is flagged in stage 1 and replaced by a full-white zone in stage 2. Pass 0
+  // sums that zone; a class pass grants it nothing, since its class may match a second pass.
+  logic        s2_fail;
+  logic        s7_fail;
+
+  if (PARITY) begin : g_parity
+    logic [10:0] s1_zone;
+    logic        fail_stage [3:7];
+    logic [10:0] fail_zone;
+    logic        fail_pass;
+
+    always_ff @(posedge datapath_clk) begin
+      s1_zone <= read_zone;
+      s2_fail <= alloc_rd_fail & ~s1_mask;
+      fail_stage[3] <= s2_fail;
+      for (int n = 4; n <= 7; n++) begin
+        fail_stage[n] <= fail_stage[n - 1];
+      end
+    end
+
+    assign s7_fail = fail_stage[7];
+
+    // event of pass 0 (class 1) or of a class pass (class 2)
+    always_ff @(posedge clk) begin
+      if (rst)
+        parity_fail <= 1'b0;
+      else
+        parity_fail <= (sum_valid[1] | pass_valid[1]) & alloc_rd_fail & ~s1_mask;
+      fail_zone <= s1_zone;
+      fail_pass <= pass_valid[1];
+    end
+
+    assign parity_record = {2'd0, fail_zone[10:3], fail_zone[2:0], fail_pass ? 3'd2 : 3'd1};
+  end else begin : g_no_parity
+    assign s2_fail = 1'b0;
+    assign s7_fail = 1'b0;
+    assign parity_fail = 1'b0;
+    assign parity_record = '0;
+  end
+
   // load of the zone, up to the last divider stage
   logic [21:0] stage_load [2:18];
+  logic [21:0] s2_load;
+
+  assign s2_load = stage_load[2] | {22{s2_fail}};
 
   always_ff @(posedge datapath_clk) begin
     stage_load[2] <= s1_mask ? '0 : alloc_rd_data[21:0];
-    for (int n = 3; n <= 18; n++) begin
+    stage_load[3] <= s2_load;
+    for (int n = 4; n <= 18; n++) begin
       stage_load[n] <= stage_load[n - 1];
     end
   end
@@ -231,8 +281,8 @@ module lpl_alloc (
 
   always_ff @(posedge datapath_clk) begin
     s2_peak <= s1_mask ? '0 : alloc_rd_data[31:22];
-    s3_peak <= s2_peak;
-    s3_shifted <= stage_load[2] >> cfg_avg_shift;
+    s3_peak <= s2_peak | {10{s2_fail}};
+    s3_shifted <= s2_load >> cfg_avg_shift;
   end
 
   // radix 4 quotient digit; three times the divisor comes precomputed, so the three trial
@@ -341,7 +391,7 @@ module lpl_alloc (
     for (int i = 0; i < 3; i++) begin
       s8_product[i] <= stage_load[7] * stage_boost[7][4 * i +: 4];
     end
-    stage_match[8] <= s7_class == stage_class_target[7];
+    stage_match[8] <= s7_class == stage_class_target[7] && !s7_fail;
     for (int n = 9; n <= 11; n++) begin
       stage_match[n] <= stage_match[n - 1];
     end

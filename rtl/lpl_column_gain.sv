@@ -1,4 +1,6 @@
-module lpl_column_gain (
+module lpl_column_gain #(
+  parameter bit PARITY = 1'b0
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               read_start,
@@ -17,7 +19,9 @@ module lpl_column_gain (
   input  logic [63:0]        up_rd_data0,
   input  logic [63:0]        up_rd_data1,
   output logic [11:0]        column_base,
-  output logic signed [12:0] column_difference
+  output logic signed [12:0] column_difference,
+  output logic [1:0]         parity_fail,
+  output logic [31:0]        parity_record
 );
 
   function automatic logic [11:0] zone_gain(input logic [15:0] slot, input logic use_slots,
@@ -248,11 +252,78 @@ module lpl_column_gain (
   assign word_top = read_top_bank ? up_rd_data1 : up_rd_data0;
   assign word_bottom = read_bottom_bank ? up_rd_data1 : up_rd_data0;
 
+  // parity of the slots that the reads use
+  // Every slot of both banks is checked straight from the macros and copies of the column and
+  // row banks pick the result, so the check runs beside the slot multiplexer and off its
+  // select's fan-out. A failing slot shows the fallback, as with flag 0.
+  logic [3:0] slot_fail [2];
+  logic       top_fail;
+  logic       bottom_fail;
+
+  if (PARITY) begin : g_parity
+    logic [1:0] check_column;
+    logic       check_top_bank;
+    logic       check_bottom_bank;
+    logic [1:0] bank_fail;
+    logic [2:0] frame_fail;
+    logic [7:0] read_addr [2];
+    logic [1:0] fail_slot [2];
+    logic [7:0] fail_word [2];
+
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+      assign slot_fail[0][s] = ^up_rd_data0[16*s +: 14];
+      assign slot_fail[1][s] = ^up_rd_data1[16*s +: 14];
+    end
+
+    always_ff @(posedge clk) begin
+      check_column <= request_column;
+      check_top_bank <= request_top_bank;
+      check_bottom_bank <= request_bottom_bank;
+    end
+
+    assign top_fail = slot_fail[check_top_bank][check_column];
+    assign bottom_fail = slot_fail[check_bottom_bank][check_column];
+    assign frame_fail = slot_fail[0][2:0];
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      assign bank_fail[b] = read_valid && ((top_fail && read_top_bank == 1'(b))
+                                           || (bottom_fail && read_bottom_bank == 1'(b)));
+    end
+
+    // events of both banks; the read at a start of frame is word 0 of bank 0
+    always_ff @(posedge clk) begin
+      read_addr[0] <= request_addr0;
+      read_addr[1] <= request_addr1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        parity_fail <= '0;
+      end else begin
+        parity_fail[0] <= slots_valid && (bank_fail[0] || (start_of_frame && |frame_fail));
+        parity_fail[1] <= slots_valid && bank_fail[1];
+      end
+      fail_slot[0] <= !start_of_frame ? read_column : (frame_fail[0] ? 2'd0 : frame_fail[1] ? 2'd1 : 2'd2);
+      fail_slot[1] <= read_column;
+      fail_word <= read_addr;
+    end
+
+    assign parity_record[15:0] = {fail_slot[0], fail_word[0], 3'd0, 3'd3};
+    assign parity_record[31:16] = {fail_slot[1], fail_word[1], 3'd1, 3'd3};
+  end else begin : g_no_parity
+    assign slot_fail[0] = '0;
+    assign slot_fail[1] = '0;
+    assign top_fail = 1'b0;
+    assign bottom_fail = 1'b0;
+    assign parity_fail = '0;
+    assign parity_record = '0;
+  end
+
   always_ff @(posedge clk) begin
     pick_queue <= read_queue;
     pick_column <= read_column;
-    pick_top <= zone_gain(word_top[16*read_column +: 16], slots_valid, fallback_gain);
-    pick_bottom <= zone_gain(word_bottom[16*read_column +: 16], slots_valid, fallback_gain);
+    pick_top <= zone_gain(word_top[16*read_column +: 16], slots_valid && !top_fail, fallback_gain);
+    pick_bottom <= zone_gain(word_bottom[16*read_column +: 16], slots_valid && !bottom_fail, fallback_gain);
     pick_weight <= read_weight;
   end
 
@@ -306,7 +377,7 @@ module lpl_column_gain (
 
   // gains of the first columns at a start of frame
   for (genvar c = 0; c < 3; c++) begin : first_columns
-    assign frame_gain[c] = zone_gain(up_rd_data0[16*c +: 16], slots_valid, fallback_gain);
+    assign frame_gain[c] = zone_gain(up_rd_data0[16*c +: 16], slots_valid && !slot_fail[0][c], fallback_gain);
   end
 
   // columns ahead of the current line

@@ -1,4 +1,6 @@
-module lpl_rate (
+module lpl_rate #(
+  parameter bit PARITY = 1'b0
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -18,7 +20,10 @@ module lpl_rate (
   input  logic [7:0]  up_rd_addr1,
   output logic [63:0] up_rd_data0,
   output logic [63:0] up_rd_data1,
-  output logic        ready
+  output logic        ready,
+  input  logic        parity_invert,
+  output logic [2:0]  parity_fail,
+  output logic [47:0] parity_record
 );
 
   localparam logic [63:0] UNITY_WORD = 64'h0800_0800_0800_0800;
@@ -66,6 +71,8 @@ module lpl_rate (
   logic [7:0]  bank_addr [2];
   logic [63:0] bank_wdata [2];
   logic [63:0] bank_rdata [2];
+  logic [63:0] checked_rdata [2];
+  logic [63:0] bank_stored [2];
   logic [1:0]  up_en;
   logic [7:0]  up_addr [2];
 
@@ -180,12 +187,82 @@ module lpl_rate (
 
   assign slot_new = limit_update ? {4'b0001, gain_new} : limit_slot;
 
+  // parity of the gain slots
+  // A slot is checked as its word comes from the bank, by the sweep only when it keeps written
+  // slots. A failing slot enters the holding registers as the fallback that the last frame
+  // displayed, flag 0, so the limiter steps from it and the failed bits are never written back.
+  function automatic logic [15:0] fresh_slot(input logic [12:0] value, input logic invert);
+    return {2'b00, ^value ^ invert, value};
+  endfunction
+
+  function automatic logic [63:0] fresh_word(input logic [63:0] word, input logic invert);
+    for (int s = 0; s < 4; s++) begin
+      fresh_word[16 * s +: 16] = fresh_slot(word[16 * s +: 13], invert);
+    end
+  endfunction
+
+  if (PARITY) begin : g_parity
+    logic [3:0]  slot_fail [2];
+    logic        check;
+    logic [1:0]  word_fail;
+    logic [1:0]  lowest [2];
+    logic [15:0] substitute;
+    logic [1:0]  fail_slot [3];
+    logic [7:0]  sweep_word;
+    logic [7:0]  fetch_word;
+    logic        fetch_bank_q;
+
+    assign check = sweep_active ? sweep_keep : 1'b1;
+    assign substitute = fresh_slot({1'b0, sweep_fallback}, 1'b0);
+
+    for (genvar b = 0; b < 2; b++) begin : g_check
+      for (genvar s = 0; s < 4; s++) begin : g_slot
+        assign slot_fail[b][s] = check && ^bank_rdata[b][16 * s +: 14];
+        assign checked_rdata[b][16 * s +: 16] = slot_fail[b][s] ? substitute : bank_rdata[b][16 * s +: 16];
+      end
+
+      assign word_fail[b] = |slot_fail[b];
+      assign lowest[b] = slot_fail[b][0] ? 2'd0 : slot_fail[b][1] ? 2'd1 : slot_fail[b][2] ? 2'd2 : 2'd3;
+    end
+
+    // events of the sweep's words of both banks, then of the limiter's fetch
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        parity_fail <= '0;
+      end else begin
+        parity_fail[0] <= sweep_capture & access_allowed & word_fail[0];
+        parity_fail[1] <= sweep_capture & access_allowed & word_fail[1];
+        parity_fail[2] <= fetch_pending & word_fail[fetch_bank];
+      end
+      fail_slot[0] <= lowest[0];
+      fail_slot[1] <= lowest[1];
+      fail_slot[2] <= lowest[fetch_bank];
+      sweep_word <= sweep_count[8:1];
+      fetch_word <= {fetch_zone[10:7], fetch_zone[5:2]};
+      fetch_bank_q <= fetch_bank;
+    end
+
+    assign parity_record[15:0] = {fail_slot[0], sweep_word, 3'd0, 3'd4};
+    assign parity_record[31:16] = {fail_slot[1], sweep_word, 3'd1, 3'd4};
+    assign parity_record[47:32] = {fail_slot[2], fetch_word, 2'd0, fetch_bank_q, 3'd5};
+
+    // fresh parity on every write: reset sweep, blank sweep and limiter
+    for (genvar b = 0; b < 2; b++) begin : g_store
+      assign bank_stored[b] = fresh_word(bank_wdata[b], parity_invert);
+    end
+  end else begin : g_no_parity
+    assign checked_rdata = bank_rdata;
+    assign bank_stored = bank_wdata;
+    assign parity_fail = '0;
+    assign parity_record = '0;
+  end
+
   // bank_word holds the fetched word with the current slot at the bottom
   always_ff @(posedge clk) begin
     if (sweep_capture) begin
-      bank_word <= bank_rdata[0];
+      bank_word <= checked_rdata[0];
     end else if (fetch_pending) begin
-      bank_word <= bank_rdata[fetch_bank];
+      bank_word <= checked_rdata[fetch_bank];
     end else if (target_valid) begin
       bank_word <= {16'd0, bank_word[63:16]};
     end
@@ -194,7 +271,7 @@ module lpl_rate (
   // merge_word gathers the four slots; during the sweep it holds the word of bank 1
   always_ff @(posedge clk) begin
     if (sweep_capture) begin
-      merge_word <= bank_rdata[1];
+      merge_word <= checked_rdata[1];
     end else if (limit_valid) begin
       merge_word <= {slot_new, merge_word[63:16]};
     end
@@ -263,7 +340,7 @@ module lpl_rate (
       .test_enable (scan_en),
       .we          (bank_we[b]),
       .addr        (bank_addr[b]),
-      .wdata       (bank_wdata[b]),
+      .wdata       (bank_stored[b]),
       .rdata       (bank_rdata[b])
     );
   end

@@ -1,5 +1,6 @@
 module lpl_regs #(
-  parameter int GAMMA_ENTRIES = 32
+  parameter int GAMMA_ENTRIES = 32,
+  parameter bit PARITY = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -41,7 +42,11 @@ module lpl_regs #(
   output logic [255:0] cfg_rail_limit,
   output logic [191:0] cfg_rail_map,
   output logic [479:0] cfg_curve,
-  output logic [395:0] cfg_r2g
+  output logic [395:0] cfg_r2g,
+
+  input  logic [6:0]       parity_fail,
+  input  logic [6:0][15:0] parity_record,
+  output logic [1:0]       parity_test
 );
 
   logic        fabric_down;
@@ -334,6 +339,48 @@ module lpl_regs #(
       status <= (status & ~status_clear) | status_event;
   end
 
+  // parity status, log and test control at 0x200 and 0x204
+  // PARITY_TEST is not a setting: it is not committed and acts from the cycle after its write.
+  logic [1:0]  parity_status;
+  logic [31:0] parity_read;
+
+  if (PARITY) begin : g_parity
+    logic        hit;
+    logic        test_write;
+    logic [25:0] log_word;
+
+    always_ff @(posedge decode_clk) begin
+      hit <= access_addr[11:3] == 9'h040;
+    end
+
+    always_ff @(posedge clk) begin
+      test_write <= decode_valid && access_write && access_addr == 10'h081;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        parity_test <= '0;
+      else if (test_write)
+        parity_test <= access_wdata[1:0];
+    end
+
+    lpl_parity_log u_log (
+      .clk      (clk),
+      .rst      (rst),
+      .fail     (parity_fail),
+      .record   (parity_record),
+      .clear    (scalar_write[1] ? access_wdata[5:4] : 2'd0),
+      .status   (parity_status),
+      .log_word (log_word)
+    );
+
+    assign parity_read = {32{hit}} & (word_select[0] ? {6'd0, log_word} : {30'd0, parity_test});
+  end else begin : g_no_parity
+    assign parity_test = '0;
+    assign parity_status = '0;
+    assign parity_read = '0;
+  end
+
   // active settings
   // The active copies have no reset of their own. They load the pending
   // copies throughout a core reset, which holds the pending copies at their
@@ -418,6 +465,7 @@ module lpl_regs #(
     end
     for (int i = 0; i < 32; i++)
       low_word[32 + i] = {13'd0, curve[i][14:12], 4'd0, curve[i][11:0]};
+    low_word[1][5:4] = parity_status;
   end
 
   always_comb begin
@@ -440,7 +488,7 @@ module lpl_regs #(
   );
 
   always_ff @(posedge read_clk) begin
-    settings_read <= ({32{low_hit}} & low_read) | ({32{r2g_hit}} & {20'd0, r2g_read});
+    settings_read <= ({32{low_hit}} & low_read) | ({32{r2g_hit}} & {20'd0, r2g_read}) | parity_read;
     gamma_read <= gamma_rd_data;
   end
 

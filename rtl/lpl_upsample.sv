@@ -1,4 +1,6 @@
-module lpl_upsample (
+module lpl_upsample #(
+  parameter bit PARITY = 1'b0
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         s0_valid,
@@ -24,7 +26,9 @@ module lpl_upsample (
   output logic         s4_eol,
   output logic         s4_eof,
   output logic [119:0] s4_data,
-  output logic [47:0]  s4_gain
+  output logic [47:0]  s4_gain,
+  output logic [1:0]   parity_fail,
+  output logic [31:0]  parity_record
 );
 
   logic         line_done;
@@ -115,7 +119,9 @@ module lpl_upsample (
   end
 
   // column gains
-  lpl_column_gain u_columns (
+  lpl_column_gain #(
+    .PARITY (PARITY)
+  ) u_columns (
     .clk            (clk),
     .rst            (rst),
     .read_start     (s0_valid && s0_sof),
@@ -134,7 +140,9 @@ module lpl_upsample (
     .up_rd_data0    (up_rd_data0),
     .up_rd_data1    (up_rd_data1),
     .column_base    (column_base),
-    .column_difference    (column_difference)
+    .column_difference    (column_difference),
+    .parity_fail    (parity_fail),
+    .parity_record  (parity_record)
   );
 
   // stage 2: transit and pixel weights

@@ -1,4 +1,6 @@
-module lpl_zone_acc (
+module lpl_zone_acc #(
+  parameter bit PARITY = 1'b0
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -18,11 +20,16 @@ module lpl_zone_acc (
   input  logic [2:0]  alloc_rd_bank,
   input  logic [7:0]  alloc_rd_addr,
   output logic [31:0] alloc_rd_data,
+  output logic        alloc_rd_fail,
 
   output logic [5:0]  last_col,
   output logic [4:0]  last_row,
   output logic        ev_long_line,
-  output logic        ev_extra_lines
+  output logic        ev_extra_lines,
+
+  input  logic        parity_invert,
+  output logic        parity_fail,
+  output logic [15:0] parity_record
 );
 
   // zone size in groups and lines, less one
@@ -280,6 +287,47 @@ module lpl_zone_acc (
   assign new_load = load_full[22] ? '1 : load_full[21:0];
   assign new_peak = update_peak > old_word[31:22] ? update_peak : old_word[31:22];
 
+  // parity of the segment reads
+  // The banks are not cleared, so a later line checks only the columns that the zone row's
+  // first line wrote in this frame, and uses a read beyond them as read. A failing word is
+  // flagged as it returns and replaced by a full-white zone a stage later, off the macro's path.
+  logic [1:0]  bank_parity [8];
+  logic        update_fail;
+
+  if (PARITY) begin : g_parity
+    logic [5:0] reach;
+    logic       record_checked;
+    logic       fetch_checked;
+    logic [1:0] read_parity;
+    logic       read_fail;
+
+    always_ff @(posedge clk) begin
+      if (est_valid && first)
+        reach <= col;
+      record_checked <= !first && col <= reach;
+      fetch_checked <= record_checked;
+    end
+
+    assign read_parity = bank_parity[read_bank_q];
+    assign read_fail = (^{read_parity[1], read_word[31:22]}) | (^{read_parity[0], read_word[21:0]});
+    assign alloc_rd_fail = read_fail;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        update_fail <= 1'b0;
+      else
+        update_fail <= fetch_valid && fetch_checked && read_fail;
+    end
+
+    assign parity_fail = update_fail;
+    assign parity_record = {2'd0, update_addr, update_bank, 3'd0};
+  end else begin : g_no_parity
+    assign alloc_rd_fail = 1'b0;
+    assign update_fail = 1'b0;
+    assign parity_fail = 1'b0;
+    assign parity_record = '0;
+  end
+
   // write, with the word registered since it fans out to all eight banks
   logic        write_valid;
   logic        write_last;
@@ -300,7 +348,7 @@ module lpl_zone_acc (
   always_ff @(posedge clk) begin
     write_bank <= update_bank;
     write_addr <= update_addr;
-    write_word <= {new_peak, new_load};
+    write_word <= {new_peak, new_load} | {32{update_fail}};
   end
 
   // extent of the finished frame
@@ -315,7 +363,7 @@ module lpl_zone_acc (
   end
 
   // zone banks, chip enables held low in scan shift
-  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+  for (genvar bank = 0; bank < (PARITY ? 0 : 8); bank++) begin : g_bank
     logic read_here;
     logic write_here;
     logic alloc_here;
@@ -336,6 +384,58 @@ module lpl_zone_acc (
       .addr        (addr),
       .wdata       (write_word),
       .rdata       (bank_rdata[bank])
+    );
+  end
+
+  // zone banks of 34 bits, each field with its parity bit
+  // The parity takes a store stage of its own after the write word, whose bits already fan out
+  // to all eight banks. A zone comes back no sooner than 32 cycles later.
+  logic        store_valid;
+  logic [2:0]  store_bank;
+  logic [7:0]  store_addr;
+  logic [33:0] store_word;
+
+  if (PARITY) begin : g_store
+    always_ff @(posedge clk) begin
+      if (rst)
+        store_valid <= 1'b0;
+      else
+        store_valid <= write_valid;
+    end
+
+    always_ff @(posedge clk) begin
+      store_bank <= write_bank;
+      store_addr <= write_addr;
+      store_word <= {^write_word[31:22], ^write_word[21:0], write_word};
+    end
+  end else begin : g_no_store
+    assign store_valid = 1'b0;
+    assign store_bank = '0;
+    assign store_addr = '0;
+    assign store_word = '0;
+  end
+
+  for (genvar bank = 0; bank < (PARITY ? 8 : 0); bank++) begin : g_parity_bank
+    logic read_here;
+    logic write_here;
+    logic alloc_here;
+    logic ce;
+    logic [7:0] addr;
+
+    assign read_here = record_valid && !record_first && record_bank == 3'(bank);
+    assign write_here = store_valid && store_bank == 3'(bank);
+    assign alloc_here = alloc_rd_en && alloc_rd_bank == 3'(bank);
+    assign ce = (read_here || write_here || alloc_here) && !scan_en;
+    assign addr = write_here ? store_addr : alloc_rd_en ? alloc_rd_addr : record_addr;
+
+    lpl_sram_256x34 u_bank (
+      .clk         (clk),
+      .ce          (ce),
+      .test_enable (scan_en),
+      .we          (write_here),
+      .addr        (addr),
+      .wdata       (store_word ^ {{2{parity_invert}}, 32'd0}),
+      .rdata       ({bank_parity[bank], bank_rdata[bank]})
     );
   end
 
