@@ -1030,6 +1030,25 @@ write is logged as the first. Where several reads fail in the first cycle, the
 log takes the lowest class, then the lowest bank. The log keeps its contents
 until the next first error.
 
+The upsampler reads the two slots of a zone column (its top and bottom rows)
+each time a line needs the column, up to two columns ahead of use, and reads
+the first three columns of the next line ahead of its start. It checks every
+slot that it reads while the last blank finished pass 0, including the
+look-ahead reads near a line's end whose gains are not displayed. A bad slot
+is therefore counted once or more on every line that reads its column, and
+the number of class-3 reads in COUNT follows the upsampler's read schedule,
+which this specification does not fix. The first error's class, bank, word and
+slot, the displayed gains and the saturation at 255 are fixed. Every other
+reader's count is exact: one read per pass per zone word inside the extent
+(classes 1 and 2), one per segment (class 0), and one per gain word and bank
+in the sweep (class 4) and per fetched gain word in each class pass (class 5).
+
+The accumulator checks a word one cycle after the bank returns it and writes
+the sum one cycle later than the released design, in a store stage that
+generates the parity. The blank's schedule constants and the pixel latency
+are those of the released levels. A failing read reaches STATUS and
+PARITY_LOG two cycles after the cycle in which the bank returns its data.
+
 ``PARITY_TEST`` is a test control, not a setting: it is not committed and acts
 from the core cycle after the write. While its bit 0 is 1, every zone bank
 write stores both parity bits inverted. While its bit 1 is 1, every gain bank
