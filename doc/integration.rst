@@ -424,3 +424,44 @@ the video inputs of +33.4, +23.8 and +17.9 ps at SS, TT and FF, since the
 input wires are long, and hold from the scan inputs in shift of +31.3, +18.1
 and +6.2 ps (the hand-off sessions of r35). The chip level should check hold
 at the scan inputs with its own drivers in place, as for the released grades.
+
+Derivative with parity-protected memories
+-----------------------------------------
+
+``lpl_par`` has the ports, pin edges, port budgets and modes of the 1.35 GHz
+grade, the changed design's function (CTRL bit 2, FAST_FALL), and parity on
+its zone and gain banks. ``make LEVEL=lpl_par handoff`` writes its views into
+``build/lpl_par/handoff/``, named ``lpl_par`` in place of ``lpl``. The macro
+in every view is ``lpl``.
+
+Parity status
+~~~~~~~~~~~~~
+
+The block needs no software action to keep a soft error off the panel: a
+failing read is replaced as the specification's outcome table gives, and the
+banks are rewritten within a frame. Software learns of errors from STATUS and
+PARITY_LOG over AHB-Lite, since the block has no interrupt output. A driver
+that polls STATUS once a frame should:
+
+1. read STATUS, and if ZONE_PARITY or GAIN_PARITY is 1, read PARITY_LOG;
+2. record CLASS, BANK, WORD, SLOT and COUNT (a COUNT of 255 means 255 or
+   more failing reads since the first);
+3. write STATUS with bits 4 and 5 set to the bits it read, to clear them and
+   re-arm the log.
+
+An error that arrives between the read of PARITY_LOG and the clearing write is
+counted in COUNT if it came before the write, or logged as the next first
+error if it came in or after the write's core cycle. A gain slot that keeps
+failing in the upsampler between two sweeps is counted on every line that
+reads it, so COUNT can reach 255 within a frame from one bad word. A zone
+word that fails again in the next frame, or a slot that fails again after the
+sweep has rewritten it, points to a fault that rewriting does not clear.
+
+PARITY_TEST checks the detection path in system. With bit 0 set for one frame
+and then cleared, every zone word written in that frame carries inverted
+parity, so the accumulator and the blank's reads set ZONE_PARITY, the frame's
+global scale is that of a full-white panel, and the next frame writes good
+words again. With bit 1 set over one blank, every gain word written in it
+fails in the upsampler during the next frame, which shows the fallback gain
+everywhere until the following sweep rewrites the words. PARITY_TEST is
+cleared by a core reset and must be written 0 again after a test.
