@@ -9,10 +9,12 @@ CHECK_TIMEOUT ?= 300
 CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
-MACRO_MODELS := models/fakeram7_256x32.v models/fakeram_256x64.v
+ZONE_BANK_MACRO ?= fakeram7_256x32
+RTL_DEFINES ?=
+MACRO_MODELS := models/$(ZONE_BANK_MACRO).v models/fakeram_256x64.v
 
 poppy_run = timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) \
-  --build-threads $(CHECK_THREADS)
+  --build-threads $(CHECK_THREADS) $(addprefix -D ,$(RTL_DEFINES))
 
 # threshold shells
 # The kit models only the RVT cells, so each LVT and SLVT cell of the netlist gets a shell

@@ -1,11 +1,14 @@
 EQUIV_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-EQUIV_MACROS := $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x64.lib
+ZONE_BANK_MACRO ?= fakeram7_256x32
+RTL_DEFINES ?=
+EQUIV_MACROS := $(LIB_DIR)/$(ZONE_BANK_MACRO).lib $(LIB_DIR)/fakeram_256x64.lib
+EQUIV_DEFINES := $(addprefix -D ,$(RTL_DEFINES))
 EQUIV_VERDICT := $(BUILD_DIR)/equiv/verdict.txt
 # The verdict does not depend on the thread count, which stays out of the hash.
 EQUIV_THREADS ?= 8
 
 EQUIV_INPUTS := tools/equiv.mk $(RTL_FILES)
-EQUIV_SETTINGS := SYNTH=$(SYNTH_HASH) $(shell eqcheck --version)
+EQUIV_SETTINGS := SYNTH=$(SYNTH_HASH) $(shell eqcheck --version) $(if $(RTL_DEFINES),DEFINES=$(RTL_DEFINES))
 EQUIV_HASH := $(call content_hash,$(EQUIV_INPUTS),$(EQUIV_SETTINGS))
 
 .PHONY: equiv
@@ -17,7 +20,7 @@ $(EQUIV_VERDICT): $(BUILD_DIR)/stamps/equiv.$(EQUIV_HASH) | $(SYNTH_NETLIST)
 	rm -rf $(BUILD_DIR)/equiv
 	mkdir -p $(BUILD_DIR)/equiv/in $(BUILD_DIR)/logs
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(EQUIV_MACROS)) \
-	  -G GAMMA_ENTRIES=$(GAMMA_ENTRIES) --findings $(BUILD_DIR)/equiv/in/ref.findings \
+	  -G GAMMA_ENTRIES=$(GAMMA_ENTRIES) $(EQUIV_DEFINES) --findings $(BUILD_DIR)/equiv/in/ref.findings \
 	  -o $(BUILD_DIR)/equiv/in/ref.v $(RTL_FILES) > $(BUILD_DIR)/logs/equiv_ref.log 2>&1
 	cp $(SYNTH_NETLIST) $(BUILD_DIR)/equiv/in/net.v
 	cp -r $(BUILD_DIR)/synth_hints $(BUILD_DIR)/equiv/in/hints
@@ -79,7 +82,7 @@ $(EQUIV_FINAL_VERDICT): $(BUILD_DIR)/stamps/equiv_final.$(EQUIV_FINAL_HASH) | $(
 	rm -rf $(BUILD_DIR)/equiv_final
 	mkdir -p $(BUILD_DIR)/equiv_final/in $(BUILD_DIR)/logs
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(EQUIV_MACROS)) \
-	  --remove-port scan_out --findings $(BUILD_DIR)/equiv_final/in/ref.findings \
+	  --remove-port scan_out $(EQUIV_DEFINES) --findings $(BUILD_DIR)/equiv_final/in/ref.findings \
 	  -o $(BUILD_DIR)/equiv_final/in/ref.v $(RTL_FILES) > $(BUILD_DIR)/logs/equiv_final_ref.log 2>&1
 	python3 scripts/strip_scan_outputs.py $(EQUIV_FINAL_NETLIST) $(BUILD_DIR)/equiv_final/in/net.v
 	cp -r $(BUILD_DIR)/synth_hints $(BUILD_DIR)/equiv_final/in/hints

@@ -7,8 +7,15 @@ FUNC_SDC ?= constraints/lpl_func.sdc
 SYNTH_SDC := $(FUNC_SDC) constraints/lpl_func_mode.sdc constraints/lpl_common.sdc
 SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 
-SYNTH_INPUTS := tools/synth.mk tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) /opt/signoff/sdc.tcl scripts/slvt_share.py
-SYNTH_SETTINGS := GAMMA_ENTRIES=$(GAMMA_ENTRIES) LIB_DIR=$(LIB_DIR) $(shell gatesyn --version)
+# A level whose zone banks are another macro reads that macro's view beside the released two, and
+# its RTL defines reach the read of the sources.
+RTL_DEFINES ?=
+ZONE_BANK_MACRO ?= fakeram7_256x32
+SYNTH_EXTRA_LIBS := $(filter-out $(LIB_DIR)/fakeram7_256x32.lib,$(LIB_DIR)/$(ZONE_BANK_MACRO).lib)
+
+SYNTH_INPUTS := tools/synth.mk tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) /opt/signoff/sdc.tcl scripts/slvt_share.py $(SYNTH_EXTRA_LIBS)
+SYNTH_SETTINGS := GAMMA_ENTRIES=$(GAMMA_ENTRIES) LIB_DIR=$(LIB_DIR) $(shell gatesyn --version) \
+  $(if $(RTL_DEFINES),DEFINES=$(RTL_DEFINES)) $(if $(SYNTH_EXTRA_LIBS),LIBS=$(SYNTH_EXTRA_LIBS))
 SYNTH_HASH := $(call content_hash,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
 .PHONY: synth
@@ -17,7 +24,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(BUILD_DIR)/stamps/synth.$(SYNTH_HASH)
 	rm -rf $(BUILD_DIR)/synth_hints
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/synth_hints
-	gatesyn tools/synth.tcl $(LIB_DIR) $(GAMMA_ENTRIES) $(FUNC_SDC) \
+	SYNTH_DEFINES='$(RTL_DEFINES)' SYNTH_EXTRA_LIBS='$(SYNTH_EXTRA_LIBS)' gatesyn tools/synth.tcl $(LIB_DIR) $(GAMMA_ENTRIES) $(FUNC_SDC) \
 	  $(BUILD_DIR) $(BUILD_DIR)/reports $(BUILD_DIR)/synth_hints $(RTL_FILES) \
 	  > $(BUILD_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/1_synth.log; exit 1; }
 	@! grep 'SDC-00[0-9]' $(BUILD_DIR)/logs/1_synth.log

@@ -14,6 +14,7 @@ foreach group {AO INVBUF OA SIMPLE SEQ} {
   }
 }
 lappend libraries $lib_dir/fakeram7_256x32.lib $lib_dir/fakeram_256x64.lib
+lappend libraries {*}$::env(SYNTH_EXTRA_LIBS)
 read_liberty {*}$libraries
 
 # cells
@@ -24,7 +25,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7* DFF*_ASAP7_75t_L DFF*
 set_thread_count 8
 
 # design
-read_rtl -top lpl -parameter GAMMA_ENTRIES=$gamma_entries {*}$rtl_files
+set define_options {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend define_options -define $define
+}
+read_rtl -top lpl {*}$define_options -parameter GAMMA_ENTRIES=$gamma_entries {*}$rtl_files
 
 set_register_policy keep
 set_keep_registers
