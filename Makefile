@@ -18,15 +18,19 @@ SHIFT_SDC := constraints/$(GRADE_NAME)_shift.sdc
 export LAYOUT_GRADE := $(GRADE)
 
 # derivative levels
-# LEVEL=lpl_3to1 builds the derivative: the 1.35 GHz grade's constraints and the changed design's
-# function (the patched sources, FAST_FALL present from synthesis) laid out anew in a 3:1 outline,
-# in a build folder, sign-off configuration and views of its own. Like ECO=1, it needs the patched
-# sources of make eco-source.
-LEVELS := lpl_3to1
+# Each derivative is the 1.35 GHz grade's constraints and the changed design's function (the
+# patched sources, FAST_FALL present from synthesis) laid out anew, in a build folder, sign-off
+# configuration and views of its own. Like ECO=1, it needs the patched sources of make eco-source.
+# LEVEL=lpl_3to1 stands in a 3:1 outline. LEVEL=lpl_par stands in a 2:1 outline of its own, with
+# the macro LPL_PARITY defined, which turns on the parity of the memory words, and zone banks of
+# 34-bit words.
+LEVELS := lpl_3to1 lpl_par
 LEVEL ?=
+RTL_DEFINES :=
+ZONE_BANK_MACRO := fakeram7_256x32
 export LAYOUT_OUTLINE := 2to1
 ifneq ($(LEVEL),)
-ifneq ($(LEVEL),lpl_3to1)
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be empty or one of $(LEVELS))
 endif
 ifneq ($(GRADE),1350)
@@ -36,9 +40,16 @@ ifdef ECO
 $(error LEVEL=$(LEVEL) has no metal-only change; its function is the changed design's from synthesis)
 endif
 GRADE_NAME := $(LEVEL)
-DESIGN_JSON := eco/design.json
 RTL_DIR := build/eco/src/rtl
+ifeq ($(LEVEL),lpl_3to1)
+DESIGN_JSON := eco/design.json
 LAYOUT_OUTLINE := 3to1
+else
+DESIGN_JSON := eco/design_par.json
+RTL_DEFINES := LPL_PARITY
+ZONE_BANK_MACRO := fakeram7_256x34
+LAYOUT_OUTLINE := 2to1_parity
+endif
 endif
 
 # kit and flow locations, for the scripts as well as make
@@ -118,7 +129,7 @@ build/eco/stamps/source.%: | build
 # layout, the SLVT share of its final netlist and the equivalence of its routed netlist with the RTL.
 # The changed design follows each grade's base: the metal-only change on the routed base, the
 # frozen comparison with the base, the same checks of its final layout, and its equivalence with
-# the patched RTL. Its function checks run on the patched sources beside the base's. The derivative
+# the patched RTL. Its function checks run on the patched sources beside the base's. Each derivative
 # runs the same flow and checks as a base, timed, beside them.
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := build/signoff
@@ -137,13 +148,15 @@ ci-bench:
 ci-eco-function:
 	$(MAKE) ECO=1 GRADE=1350 ci-function
 	signoff run signoff/lpl_1500_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-1500-eco
-	signoff run signoff/lpl_3to1.toml --only lock,design --out $(SIGNOFF_OUT)/ci-design-lpl_3to1
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design --out $(SIGNOFF_OUT)/ci-design-$$level || exit 1; \
+	done
 
 $(addprefix ci-flow-,$(GRADES)): ci-flow-%:
 	$(MAKE) GRADE=$* ci-flow
 	$(MAKE) ECO=1 GRADE=$* ci-eco
 
-# the derivative, timed, since CI must stay within its time
+# the derivatives, timed, since CI must stay within its time
 $(addprefix ci-flow-,$(LEVELS)): ci-flow-%:
 	@start=$$(date +%s); $(MAKE) LEVEL=$* ci-flow || exit 1; \
 	echo "ci-flow-$*: $$(( $$(date +%s) - start )) s"
@@ -165,7 +178,7 @@ ci-eco: eco equiv-final
 
 # sign-off
 # Both grades' bases to GDS and the hand-off views, built side by side, then both changed designs on
-# them beside the derivative, then for each of the five in turn the project's own checks of the
+# them beside the derivatives, then for each of the six in turn the project's own checks of the
 # targets that the command does not measure (floorplan and scan targets, the scan shift and
 # four-state simulations, the testbench over GAMMA_ENTRIES, clock slew at every corner and mode, the
 # rail loop, the router's results and the SLVT share of the final netlist) and the sign-off command
@@ -182,7 +195,7 @@ signoff: signoff-layouts
 signoff-layouts:
 	$(MAKE) -j 2 $(addprefix layout-,$(GRADES))
 	$(MAKE) eco-source
-	$(MAKE) -j 3 $(addprefix eco-layout-,$(GRADES)) $(addprefix level-layout-,$(LEVELS))
+	$(MAKE) -j 4 $(addprefix eco-layout-,$(GRADES)) $(addprefix level-layout-,$(LEVELS))
 
 $(addprefix layout-,$(GRADES)): layout-%:
 	$(MAKE) GRADE=$* gds picture final handoff

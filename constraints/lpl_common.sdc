@@ -21,11 +21,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The memories have a typical view only and carry 10% either way.
-foreach macro {fakeram7_256x32 fakeram_256x64} {
-  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
-  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
-}
+# The memories have a typical view only and carry 10% either way. Each level reads the views of
+# its own zone and gain banks.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -74,6 +74,20 @@ set sram_tap_cell BUFx6f_ASAP7_75t_L
 set sram_tap_delay 15
 set sram_gate_slew_share 0.85
 
+# The released levels hang each SRAM's tap on the nearest tree nets in turn and keep the one whose
+# measured arrival comes nearest the aim. The parity derivative chooses the net by rule instead: the
+# pin's arrival is predicted as the net driver's arrival, the tap and the gate with its channel wire,
+# and the wire from the driver to the gate at clock_ps_per_um, and the net whose prediction comes
+# nearest the aim is taken. The placement estimate puts an SRAM pin sram_estimate_excess later
+# against the register mean than extraction does, so the rule aims that much later.
+set sram_hookup_choice [expr {$outline eq "2to1_parity" ? "predicted" : "measured"}]
+if {$sram_hookup_choice eq "predicted"} {
+    set sram_gate_reach 60
+    set sram_gate_delay 61
+    set sram_tap_delay 24
+    set sram_estimate_excess 16
+}
+
 # repair
 set repair_setup_margin 10
 

@@ -76,6 +76,31 @@ proc nearest_in_time {timing pin required {tap ""}} {
     return $best
 }
 
+# The arrival that a gate's clock pin would reach from each net within reach is
+# predicted from the net driver's arrival, the tap and gate delays and the wire
+# from the driver, where the tap stands, to the gate. The net whose prediction
+# comes nearest the aim is taken, with a cap on the taps that each net takes.
+proc predicted_net {timing pin aim {tap ""}} {
+    lassign [location $pin] pin_x pin_y
+    set best {}
+    set best_error inf
+    dict for {net place} $timing {
+        lassign $place arrival x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance > $::sram_gate_reach} continue
+        if {[taps_on_net $net $tap] >= $::sram_taps_per_net} continue
+        set predicted [expr {$arrival + $::sram_tap_delay + $distance * $::clock_ps_per_um + $::sram_gate_delay}]
+        if {abs($predicted - $aim) < $best_error} {
+            set best [list $net $predicted $distance]
+            set best_error [expr {abs($predicted - $aim)}]
+        }
+    }
+    if {$best eq ""} {
+        error "no clock net within $::sram_gate_reach um of [get_full_name $pin]"
+    }
+    return $best
+}
+
 proc move_pin {pin net} {
     set old [get_full_name [get_nets -of_objects [get_pins $pin]]]
     if {$old eq $net} return

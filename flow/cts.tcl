@@ -54,6 +54,7 @@ set sram_target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $
 set main_timing [net_timing [buffer_tree $root_net]]
 set dbu [[ord::get_db_block] getDefUnits]
 set sram_taps {}
+set sram_predictions {}
 set index 0
 dict for {pin_name gate} $sram_gates {
     replace_cell $gate $sram_gate_cell
@@ -70,13 +71,31 @@ dict for {pin_name gate} $sram_gates {
     [sta::sta_to_db_net [get_nets ${tap}_net]] setSigType CLOCK
     dict set sram_taps $pin_name $tap
     lappend sram_tap_cells $tap
-    set net [nearest_in_time $main_timing [get_pins $gate/CLK] [expr {$sram_target - $sram_gate_delay - $sram_tap_delay}] $tap]
+    if {$sram_hookup_choice eq "predicted"} {
+        lassign [predicted_net $main_timing [get_pins $gate/CLK] [expr {$sram_target + $sram_estimate_excess}] $tap] net predicted distance
+        dict set sram_predictions $pin_name [list $predicted $distance]
+    } else {
+        set net [nearest_in_time $main_timing [get_pins $gate/CLK] [expr {$sram_target - $sram_gate_delay - $sram_tap_delay}] $tap]
+    }
     hook_tap $tap $net
     incr index
 }
 detailed_placement
 
-aim_gates $sram_gates $sram_taps $root_net $sram_target $sram_gate_candidates
+if {$sram_hookup_choice eq "predicted"} {
+    estimate_parasitics -placement
+    dict for {pin_name prediction} $sram_predictions {
+        lassign $prediction predicted distance
+        set tap [dict get $sram_taps $pin_name]
+        set gate [dict get $sram_gates $pin_name]
+        set slew [expr {max([get_property [get_pins $tap/A] slew_max], [get_property [get_pins $gate/CLK] slew_max])}]
+        puts [format "macro clock %s predicted %.1f, estimated %.1f ps against an aim of %.1f, slew %.1f ps, %.1f um from %s on %s" \
+            $pin_name $predicted [clock_latency $core_clock_port [get_pins $pin_name] ss] [expr {$sram_target + $sram_estimate_excess}] \
+            $slew $distance $tap [dict get $tap_nets $tap]]
+    }
+} else {
+    aim_gates $sram_gates $sram_taps $root_net $sram_target $sram_gate_candidates
+}
 
 # the SRAM gates and their taps stay as built
 foreach name [concat [dict values $sram_gates] [dict values $sram_taps]] { set_dont_touch [get_cells $name] }

@@ -121,14 +121,14 @@ proc macros_of {block master_name} {
   }
   return [lsort -dictionary $found]
 }
-set zone_banks [macros_of $block fakeram7_256x32]
-set gain_banks [macros_of $block fakeram_256x64]
+set zone_banks [macros_of $block $zone_bank_master]
+set gain_banks [macros_of $block $gain_bank_master]
 if {[llength $zone_banks] != 8 || [llength $gain_banks] != 2} {
   error "expected 8 zone banks and 2 gain banks, found [llength $zone_banks] and [llength $gain_banks]"
 }
-set zone_width [expr {double([[$db findMaster fakeram7_256x32] getWidth]) / $dbu}]
-set gain_width [expr {double([[$db findMaster fakeram_256x64] getWidth]) / $dbu}]
-set macro_height [expr {double([[$db findMaster fakeram7_256x32] getHeight]) / $dbu}]
+set zone_width [expr {double([[$db findMaster $zone_bank_master] getWidth]) / $dbu}]
+set gain_width [expr {double([[$db findMaster $gain_bank_master] getWidth]) / $dbu}]
+set macro_height [expr {double([[$db findMaster $zone_bank_master] getHeight]) / $dbu}]
 # The macros' M4 pins sit on a 0.048 um grid from their origin, so the row is lowered onto the
 # M4 tracks; otherwise the router finds no access to them.
 set macro_y [expr {floor(($core_uy - $macro_height - $pin_track_offset + 0.060) / $pin_track_pitch + 1e-6) * $pin_track_pitch + $pin_track_offset - 0.060}]
@@ -140,7 +140,7 @@ set index 0
 foreach name $zone_banks {
   set orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $macro_y] -orientation $orientation -exact
-  puts $report [format "%-40s %-16s %-3s %8.3f %8.3f" $name fakeram7_256x32 $orientation $x $macro_y]
+  puts $report [format "%-40s %-16s %-3s %8.3f %8.3f" $name $zone_bank_master $orientation $x $macro_y]
   set x [expr {$x + $zone_width + ($index % 2 == 0 ? $zone_channel : 0.0)}]
   incr index
 }
@@ -151,7 +151,7 @@ set index 0
 foreach name $gain_banks {
   set orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $macro_y] -orientation $orientation -exact
-  puts $report [format "%-40s %-16s %-3s %8.3f %8.3f" $name fakeram_256x64 $orientation $x $macro_y]
+  puts $report [format "%-40s %-16s %-3s %8.3f %8.3f" $name $gain_bank_master $orientation $x $macro_y]
   set x [expr {$x + $gain_width + $gain_channel}]
   incr index
 }

@@ -9,6 +9,7 @@ set build_dir [expr {[info exists ::env(LAYOUT_BUILD_DIR)] ? $::env(LAYOUT_BUILD
 set report_dir $build_dir/reports
 set netlist_file [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "$build_dir/1_synth.v"}]
 set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/lpl_func.sdc"}]
+set outline [expr {[info exists ::env(LAYOUT_OUTLINE)] ? $::env(LAYOUT_OUTLINE) : "2to1"}]
 
 # libraries
 set threshold_flavors {L R SL}
@@ -17,7 +18,10 @@ set cell_lefs {}
 foreach flavor $threshold_flavors {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-set macro_masters {fakeram7_256x32 fakeram_256x64}
+# The parity derivative's zone banks hold 34-bit words, two parity bits beside the statistic.
+set zone_bank_master [expr {$outline eq "2to1_parity" ? "fakeram7_256x34" : "fakeram7_256x32"}]
+set gain_bank_master fakeram_256x64
+set macro_masters [list $zone_bank_master $gain_bank_master]
 set slow_libs {}
 foreach flavor {LVT RVT SLVT} {
   foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
@@ -39,7 +43,9 @@ set core_utilization 0.63
 # (flops counted as scan flops) and the macros at core_utilization, and fixed since. The derivative
 # lpl_3to1 stands in a 3:1 strip no taller than 91 um within the same footprint (specification,
 # section Derivative in a 3:1 outline). target_aspect is the die's width over its height.
-set outline [expr {[info exists ::env(LAYOUT_OUTLINE)] ? $::env(LAYOUT_OUTLINE) : "2to1"}]
+# The derivative lpl_par is sized the same way from its own synthesis: 10,643.9 um2 of cells and
+# 4,405.0 um2 of macros at 63% ask for 23,887 um2. A 2:1 core has ten sites for every row and covers
+# 0.1458 um2 times the rows squared, so it takes 405 rows, in a die of 24,869 um2.
 switch -- $outline {
   2to1 {
     set target_aspect 2.0
@@ -51,8 +57,13 @@ switch -- $outline {
     set core_sites 4935
     set core_rows 329
   }
+  2to1_parity {
+    set target_aspect 2.0
+    set core_sites 4050
+    set core_rows 405
+  }
   default {
-    error "unknown outline $outline, expected 2to1 or 3to1"
+    error "unknown outline $outline, expected 2to1, 3to1 or 2to1_parity"
   }
 }
 set core_aspect [expr {1.0 / $target_aspect}]
@@ -95,7 +106,7 @@ set mesh_resistance_m8 8.4e-3
 set mesh_resistance_m9 8.9e-3
 # stated SRAM power at each grade's clock, in W
 set sram_power [dict get {
-  1350 {fakeram7_256x32 0.003 fakeram_256x64 0.005}
+  1350 {fakeram7_256x32 0.003 fakeram7_256x34 0.0032 fakeram_256x64 0.005}
   1500 {fakeram7_256x32 0.00334 fakeram_256x64 0.00556}
 } $grade]
 set supply_voltage 0.63
@@ -136,8 +147,8 @@ set spare_min_cells 40
 # be dropped, and the checkerboard would skip the point at the foot of gain bank 0's west side,
 # leaving rate limiter cells there 27 um from a spare flop. The grid is shifted 0.6 um south, so
 # that row stands under the halo, and the checkerboard takes the other phase.
-set spare_grid_shift_y [dict get {2to1 0.0 3to1 -0.6} $outline]
-set spare_checker_phase [dict get {2to1 0 3to1 1} $outline]
+set spare_grid_shift_y [dict get {2to1 0.0 3to1 -0.6 2to1_parity 0.0} $outline]
+set spare_checker_phase [dict get {2to1 0 3to1 1 2to1_parity 0} $outline]
 set spare_clusters 70
 set spare_reach_control_um [expr {2 * $spare_pitch}]
 set spare_reach_datapath_um [expr {2.5 * $spare_pitch}]

@@ -18,7 +18,14 @@ lef_folder = os.path.join(platform, "lef")
 tech_lef = os.path.join(lef_folder, "asap7_tech_1x_201209.lef")
 flavors = ["R", "L", "SL"]
 cell_lefs = [os.path.join(lef_folder, f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in flavors]
-macro_lefs = [os.path.join(lef_folder, name + ".lef") for name in ("fakeram7_256x32", "fakeram_256x64")]
+
+# the memories that the layout places, each by its own view
+with open(source) as handle:
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", handle.read(), re.S | re.M)
+if components is None:
+    sys.exit(f"stream: {source} has no components")
+masters = set(re.findall(r"^\s*- \S+ (\S+)", components.group(1), re.M))
+macro_lefs = sorted(os.path.join(lef_folder, name + ".lef") for name in masters if name.startswith("fakeram"))
 cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds") for flavor in flavors]
 
 # read the DEF with the platform's layer map

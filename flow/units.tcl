@@ -327,7 +327,7 @@ proc annotate {block centroids width caption} {
       continue
     }
     set box [$inst getBBox]
-    regexp {g_bank\\?\[([0-9]+)} [$inst getName] -> bank
+    regexp {_bank\\?\[([0-9]+)} [$inst getName] -> bank
     set kind [expr {[string match u_zone_acc* [$inst getName]] ? "zone" : "gain"}]
     set text [expr {$detailed ? "$kind $bank" : "[string index [string toupper $kind] 0]$bank"}]
     gui::add_label [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \

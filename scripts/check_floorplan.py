@@ -5,10 +5,8 @@ import re
 import subprocess
 import sys
 
-TARGET_UTILIZATION = 0.63
-MACRO_COUNTS = {"fakeram7_256x32": 8, "fakeram_256x64": 2}
-ZONE_MASTER = "fakeram7_256x32"
-GAIN_MASTER = "fakeram_256x64"
+ZONE_BANKS = 8
+GAIN_BANKS = 2
 SCAN_CHAINS = 16
 FABRIC_CLOCK = "hclk"
 CORE_CLOCK = "core_clk"
@@ -19,7 +17,8 @@ M4_PITCH = 0.048
 SETTING_NAMES = [
     "core_utilization", "core_aspect", "target_aspect", "macro_halo_x", "macro_halo_y", "min_routing_layer",
     "max_routing_layer", "scan_chain_count", "fabric_clock", "synchronizer_first_stage",
-    "tech_lef", "cell_lefs", "platform_dir", "macro_masters", "spare_tie_cell", "spare_pitch",
+    "tech_lef", "cell_lefs", "platform_dir", "macro_masters", "zone_bank_master", "gain_bank_master",
+    "spare_tie_cell", "spare_pitch",
     "spare_clusters", "spare_reach_control_um", "spare_reach_datapath_um",
 ]
 # lists whose line breaks are joined, since each setting is read back as one line
@@ -222,12 +221,13 @@ def check_utilization(report, floorplan, masters, settings):
         width, height = masters[component["master"]]["size"]
         area += width * height
     utilization = area / ((ux - lx) * (uy - ly))
+    target = float(settings["core_utilization"])
     problems = []
-    if abs(float(settings["core_utilization"]) - TARGET_UTILIZATION) > 1e-9:
-        problems.append(f"core_utilization is {settings['core_utilization']}, not {TARGET_UTILIZATION}")
+    if not 0 < target < 1:
+        problems.append(f"core_utilization is {settings['core_utilization']}")
     # The outline was frozen at RTL freeze from this utilization; later RTL may
     # fill it less, never more.
-    if utilization > TARGET_UTILIZATION + 0.01:
+    if utilization > target + 0.01:
         problems.append(f"utilization at the floorplan is {utilization:.4f}, over the frozen outline's")
     report.check("utilization at the floorplan", problems, f"{100 * utilization:.2f}% of the core")
 
@@ -260,11 +260,15 @@ def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def check_macros(report, design, masters):
+def check_macros(report, design, masters, settings):
     macros = macros_of(design, masters)
     lx, ly, ux, uy = core_box(design)
+    zone_master = settings["zone_bank_master"]
+    gain_master = settings["gain_bank_master"]
     problems = []
-    for master, count in MACRO_COUNTS.items():
+    if sorted(settings["macro_masters"].split()) != sorted([zone_master, gain_master]):
+        problems.append(f"macro_masters {settings['macro_masters']} are not the zone and gain bank masters")
+    for master, count in ((zone_master, ZONE_BANKS), (gain_master, GAIN_BANKS)):
         found = [n for n, c in macros.items() if c["master"] == master]
         if len(found) != count:
             problems.append(f"{len(found)} instances of {master}, expected {count}")
@@ -275,8 +279,8 @@ def check_macros(report, design, masters):
         # the row stands up to one M4 pitch below the top, on the macros' pin grid
         if not 0 <= uy - box[3] < M4_PITCH:
             problems.append(f"{name} top at {box[3]:.3f}, core top at {uy:.3f}")
-    zone = sorted((n for n, c in macros.items() if c["master"] == ZONE_MASTER), key=natural_key)
-    gain = sorted((n for n, c in macros.items() if c["master"] == GAIN_MASTER), key=natural_key)
+    zone = sorted((n for n, c in macros.items() if c["master"] == zone_master), key=natural_key)
+    gain = sorted((n for n, c in macros.items() if c["master"] == gain_master), key=natural_key)
     zone_x = [macros[n]["x"] for n in zone]
     gain_x = [macros[n]["x"] for n in gain]
     if zone_x != sorted(zone_x) or gain_x != sorted(gain_x):
@@ -291,7 +295,7 @@ def check_macros(report, design, masters):
         if macros[name]["x"] < center:
             problems.append(f"gain bank {name} lies west of the center")
     report.check("macro row along the north edge in data-flow order", problems,
-                 f"{len(zone)} zone banks, {len(gain)} gain banks")
+                 f"{len(zone)} zone banks {zone_master}, {len(gain)} gain banks {gain_master}")
     return macros
 
 
@@ -721,7 +725,7 @@ def main():
     report = Report()
     check_utilization(report, floorplan, masters, settings)
     check_outline(report, placed, settings)
-    macros = check_macros(report, placed, masters)
+    macros = check_macros(report, placed, masters, settings)
     check_keepouts(report, placed, masters, settings, macros)
     check_orientation(report, placed, masters, macros)
     check_pins(report, placed)

@@ -19,10 +19,13 @@ set gain_row_west inf
 set macro_row_south inf
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  switch [[$inst getMaster] getName] {
-    fakeram7_256x32 { set zone_row_east [expr {max($zone_row_east, [$box xMax] / double($micron))}] }
-    fakeram_256x64 { set gain_row_west [expr {min($gain_row_west, [$box xMin] / double($micron))}] }
-    default { continue }
+  set master [[$inst getMaster] getName]
+  if {$master eq $zone_bank_master} {
+    set zone_row_east [expr {max($zone_row_east, [$box xMax] / double($micron))}]
+  } elseif {$master eq $gain_bank_master} {
+    set gain_row_west [expr {min($gain_row_west, [$box xMin] / double($micron))}]
+  } else {
+    continue
   }
   set macro_row_south [expr {min($macro_row_south, [$box yMin] / double($micron))}]
 }

@@ -1,0 +1,81 @@
+# derivative of the 1.35 GHz grade with parity-protected memories: the changed design's function
+# with LPL_PARITY defined, laid out anew in a 2:1 outline (specification, section Derivative with
+# parity-protected memories)
+include = "signoff/lpl_par.limits.toml"
+design = "eco/design_par.json"
+patience = 3
+
+[files]
+synth = "build/lpl_par/1_synth.v"
+def = "build/lpl_par/6_final.def"
+gds = "build/lpl_par/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpl_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan; functional mode holds scan_en at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike, and IDLE and BUSY alike, so only htrans[1] is read"
+
+# scan shift bypasses the reset synchronizers, so the raw resets reach both domains
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "hresetn"]
+reason = "scan_mode selects the reset ports in place of the synchronizers; in shift both resets are held inactive by the tester"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_toggle", "u_regs.ack_toggle"]
+reason = "request and acknowledge toggles of the register access handshake, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.held_addr", "u_ahb.held_write", "u_ahb.req_wdata"]
+reason = "the request word is held while its toggle is in flight and is copied once the synchronized request toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.resp_word"]
+reason = "the response word is held while the acknowledge toggle is in flight and is taken once the synchronized acknowledge matches the request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_seen.stage1", "u_core_reset_seen.stage2"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_fabric_reset_seen.stage1", "u_fabric_reset_seen.stage2"]
+reason = "the fabric reset reaches the core domain only through its own two-flop synchronizer"
+
+# Power and drop are judged over one frame of active video, where the statistics and pixel
+# paths run at four pixels a cycle; the workload's full blanks would otherwise dilute them.
+[power]
+workload = "test=workload"
+from_ns = "active_start_ns"
+to_ns = "active_end_ns"
