@@ -98,6 +98,16 @@ BENCH_PARAM_VALUES ?= 8 32 40
 BENCH_PARAM_DIR := $(BUILD_DIR)/bench_params
 BENCH_PARAM_REPORT := $(BUILD_DIR)/reports/bench_params.rpt
 BENCH_PARAM_MODELS := models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS)
+# A level may run the bench under a wrapper top of its own files (the parity derivative's flips
+# into the macro models), with plusargs for every run and runs beyond the design description's.
+BENCH_PARAM_TOP ?= lpl_tb
+BENCH_PARAM_FILES ?=
+BENCH_PARAM_PLUSARGS ?=
+BENCH_PARAM_EXTRA_RUNS ?=
+BENCH_PARAM_DUT := $(if $(filter lpl_tb,$(BENCH_PARAM_TOP)),lpl_tb.dut,$(BENCH_PARAM_TOP).tb.dut)
+# runs from a random start state of the design, at GAMMA_ENTRIES 32, one folder a seed
+BENCH_RANDOM_SEEDS ?=
+BENCH_RANDOM_RUNS ?= test=workload test=random,seed=1
 
 design_field = python3 -c 'import functools, json, sys; \
   value = functools.reduce(lambda v, k: v[int(k)] if isinstance(v, list) else v[k], sys.argv[1:], json.load(open("$(DESIGN_JSON)"))); \
@@ -109,23 +119,45 @@ bench-params: $(DESIGN_JSON) $(BENCH_PARAM_MODELS)
 	mkdir -p $(BENCH_PARAM_DIR) $(BUILD_DIR)/reports
 	@$(design_field) files > $(BENCH_PARAM_DIR)/rtl.txt && \
 	$(design_field) bench files > $(BENCH_PARAM_DIR)/bench.txt && \
-	$(design_field) bench plusargs > $(BENCH_PARAM_DIR)/runs.txt && \
+	{ $(design_field) bench plusargs; for run in $(BENCH_PARAM_EXTRA_RUNS); do echo "+test=$$run"; done; } \
+	  > $(BENCH_PARAM_DIR)/runs.txt && \
 	$(design_field) clocks 0 period_ns > $(BENCH_PARAM_DIR)/period.txt \
 	  || { echo "bench-params: $(DESIGN_JSON) could not be read"; exit 1; }
 	@period=$$(cat $(BENCH_PARAM_DIR)/period.txt); \
 	for value in $(BENCH_PARAM_VALUES); do \
 	  dir=$(BENCH_PARAM_DIR)/gamma_$$value; \
 	  mkdir -p $$dir; \
-	  printf 'config lpl_tb_params;\n  design work.lpl_tb;\n  instance lpl_tb use #(.GAMMA_ENTRIES(%s));\n  instance lpl_tb.dut use #(.GAMMA_ENTRIES(%s));\nendconfig\n' \
+	  printf 'config lpl_tb_params;\n  design work.$(BENCH_PARAM_TOP);\n  instance $(BENCH_PARAM_TOP) use #(.GAMMA_ENTRIES(%s));\n  instance $(BENCH_PARAM_DUT) use #(.GAMMA_ENTRIES(%s));\nendconfig\n' \
 	    $$value $$value > $$dir/params.sv; \
 	  while read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
 	    status=0; start=$$(date +%s); \
 	    $(poppy_run) --cache $$dir/cache --top lpl_tb_params --timescale 1ns/1ps \
-	      $$(cat $(BENCH_PARAM_DIR)/rtl.txt) $(BENCH_PARAM_MODELS) $$(cat $(BENCH_PARAM_DIR)/bench.txt) $$dir/params.sv \
-	      $$plusargs +period_ns=$$period < /dev/null > $$dir/$$name.log 2>&1 || status=$$?; \
+	      $$(cat $(BENCH_PARAM_DIR)/rtl.txt) $(BENCH_PARAM_MODELS) $$(cat $(BENCH_PARAM_DIR)/bench.txt) \
+	      $(BENCH_PARAM_FILES) $$dir/params.sv \
+	      $$plusargs $(BENCH_PARAM_PLUSARGS) +period_ns=$$period < /dev/null > $$dir/$$name.log 2>&1 || status=$$?; \
 	    echo "exit $$status after $$(( $$(date +%s) - start )) s" > $$dir/$$name.status; \
 	  done < $(BENCH_PARAM_DIR)/runs.txt; \
 	done; \
 	python3 scripts/check_bench_params.py --folder $(BENCH_PARAM_DIR) --runs $(BENCH_PARAM_DIR)/runs.txt \
 	  --report $(BENCH_PARAM_REPORT) $(BENCH_PARAM_VALUES)
+	@period=$$(cat $(BENCH_PARAM_DIR)/period.txt); \
+	for seed in $(BENCH_RANDOM_SEEDS); do \
+	  dir=$(BENCH_PARAM_DIR)/start_$$seed/gamma_32; \
+	  mkdir -p $$dir; \
+	  for run in $(BENCH_RANDOM_RUNS); do echo "+$$run" | sed 's/,/ +/g'; done > $(BENCH_PARAM_DIR)/start_$$seed/runs.txt; \
+	  while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+	    status=0; start=$$(date +%s); \
+	    $(poppy_run) --cache $$dir/cache --top $(BENCH_PARAM_TOP) --timescale 1ns/1ps \
+	      --two-state=random:$$seed --two-state-module $(DESIGN) \
+	      $$(cat $(BENCH_PARAM_DIR)/rtl.txt) $(BENCH_PARAM_MODELS) $$(cat $(BENCH_PARAM_DIR)/bench.txt) \
+	      $(BENCH_PARAM_FILES) $$plusargs $(BENCH_PARAM_PLUSARGS) +random_start +period_ns=$$period \
+	      < /dev/null > $$dir/$$name.log 2>&1 || status=$$?; \
+	    echo "exit $$status after $$(( $$(date +%s) - start )) s" > $$dir/$$name.status; \
+	  done < $(BENCH_PARAM_DIR)/start_$$seed/runs.txt; \
+	  python3 scripts/check_bench_params.py --folder $(BENCH_PARAM_DIR)/start_$$seed \
+	    --runs $(BENCH_PARAM_DIR)/start_$$seed/runs.txt --report $(BENCH_PARAM_DIR)/start_$$seed/report.txt 32 \
+	    || exit 1; \
+	  echo "random start $$seed passed" >> $(BENCH_PARAM_REPORT); \
+	done
