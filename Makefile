@@ -47,6 +47,13 @@ LAYOUT_OUTLINE := 3to1
 else
 DESIGN_JSON := eco/design_par.json
 RTL_DEFINES := LPL_PARITY
+# the project's own runs add the bit flips into the macro models, which sign-off's bench may not
+# reach, and runs from a random start state
+BENCH_PARAM_TOP := lpl_flip_tb
+BENCH_PARAM_FILES := build/par/src/tb/lpl_flip.sv
+BENCH_PARAM_PLUSARGS := +model_check
+BENCH_PARAM_EXTRA_RUNS := flip_accumulator flip_allocator flip_upsampler flip_lookahead flip_sweep flip_limiter
+BENCH_RANDOM_SEEDS := 1 2 3
 ZONE_BANK_MACRO := fakeram7_256x34
 LAYOUT_OUTLINE := 2to1_parity
 endif
@@ -109,7 +116,12 @@ include tools/equiv.mk
 # that rtl/ and tb/ stay as the base has them and make still rebuilds the base.
 ECO_PATCHES := eco/fast_fall_rtl.patch eco/fast_fall_tb.patch
 ECO_SOURCE := build/eco/src
-ECO_SOURCE_HASH := $(call content_hash,$(sort $(wildcard rtl/*.sv tb/*)) $(ECO_PATCHES),)
+# The parity derivative's model and tests are a further patch to the changed testbench, applied to
+# a second copy, so that the changed designs and lpl_3to1 keep the testbench they were signed off
+# with. Its RTL is the changed design's, read with LPL_PARITY defined.
+PARITY_PATCHES := eco/parity_tb.patch
+PARITY_SOURCE := build/par/src
+ECO_SOURCE_HASH := $(call content_hash,$(sort $(wildcard rtl/*.sv tb/*)) $(ECO_PATCHES) $(PARITY_PATCHES),)
 
 .PHONY: eco-source
 eco-source: build/eco/stamps/source.$(ECO_SOURCE_HASH)
@@ -119,6 +131,10 @@ build/eco/stamps/source.%: | build
 	mkdir -p $(ECO_SOURCE) build/eco/stamps
 	cp -r rtl tb $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	rm -rf $(PARITY_SOURCE)
+	mkdir -p $(PARITY_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(PARITY_SOURCE)/
+	for patch in $(PARITY_PATCHES); do patch -s -d $(PARITY_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
 # continuous integration

@@ -54,8 +54,8 @@
   "bench": {
     "top": "lpl_tb",
     "files": [
-      "build/eco/src/tb/lpl_model.sv",
-      "build/eco/src/tb/lpl_tb.sv"
+      "build/par/src/tb/lpl_model.sv",
+      "build/par/src/tb/lpl_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -66,21 +66,21 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ahb",
+      "+test=ahb,parity_reset",
       "+test=commit",
       "+test=overrun",
       "+test=extent",
-      "+test=dim",
+      "+test=dim,reset_mid",
       "+test=rails",
-      "+test=reset_mid",
-      "+test=reset_sweep",
+      "+test=reset_sweep,parity_race",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random,parity_gain +seed=2",
+      "+test=parity_zone",
       "+test=schedule"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/tb/lpl_model.sv",
+  "model": "build/par/src/tb/lpl_model.sv",
   "macros": [
     "fakeram7_256x34",
     "fakeram_256x64"
