@@ -21,7 +21,12 @@ command's rules; E5 was refuted by a run. F1 to F5 came from a review of the
 release 1.4 plan (the derivative in a 3:1 outline) and its limits, read against
 the requirements, the released floorplan, tree and check scripts, the model and
 testbench, and runs r11, r13, r21 and r26. The plan's fix for F4 was tried and
-did not route, so the floorplan was changed as the last row says.
+did not route, so the floorplan was changed as the last row says. H1 and H2
+came from a review of the release 1.5 plan (the derivative with
+parity-protected memories), read against the requirements, the specification
+and interface, the rate limiter's and allocator's RTL and the 256x34 macro's
+views. That review numbered them G1 and G2, and they are renamed here because
+G1 to G5 above are older.
 
 .. list-table::
    :header-rows: 1
@@ -389,3 +394,35 @@ did not route, so the floorplan was changed as the last row says.
      - The value is a ceiling of twice the estimate, the same in every
        level's limits, and the locked file says so.
      - lock check of r35
+   * - H1
+     - The rate limiter writes a corrupt gain back with good parity. After the
+       sweep, a soft error sets bit 11 of zone A's slot (gain 0x700 reads
+       0xF00). Pass 1 reads the word, finds the slot bad and, if a bad slot
+       were only taken as flag 0, writes 0xF00 back with fresh parity. In
+       zone A's class pass the limiter then steps from 0xF00 and writes 0xE01
+       with flag 1, so the zone shows gain 1.75 for about seven frames with
+       no further error reported.
+     - high
+     - A failing slot is replaced in the reader's copy by the fallback gain
+       that the last frame displayed, with flag 0 and fresh parity. The
+       limiter steps from that value and writes it back, so the failed bits
+       are never written.
+     - project run ``flip_limiter`` (gain bit 11 flipped between the sweep
+       and pass 1; the zone steps from the fallback), the macro compare after
+       every blank and the parity check of every write in the flip runs, and
+       the sign-off bench's ``random,parity_gain``
+   * - H2
+     - A zone word that fails inside the blank is granted and stepped twice.
+       Zone z's statistics give class 1 and its full-white substitute class
+       6. Pass 2 reads a good word and steps z; a soft error then hits the
+       word, pass 7 takes it as full-white, finds class 6 and grants z again,
+       charging its rail with a request that the global sum never held and
+       stepping its gain twice in one frame.
+     - high
+     - Only pass 0 takes a failing word as full-white. In a class pass a
+       failing zone is granted nothing, charges no rail, and its slot stays as
+       it stands, as for a zone that an overrun leaves unreached.
+     - project run ``flip_allocator`` (a zone word flipped after its grant in
+       pass 2 and ahead of pass 4 keeps its pass-2 slot; zones failing in
+       every class pass are never granted), and the sign-off bench's
+       ``parity_zone``
