@@ -10,8 +10,9 @@ pixel is multiplied by a gain interpolated bilinearly from the zone gains.
 
 The block is one flat hard macro in ASAP7, built in two speed grades from the
 same RTL: 1.35 GHz and 1.5 GHz at the slow corner (SS, 0.63 V, 100 C), with
-hold also checked at the fast corner. A derivative of the 1.35 GHz grade in a
-3:1 outline is laid out from the same scripts. Ports,
+hold also checked at the fast corner. Two derivatives of the 1.35 GHz grade
+are laid out from the same scripts, one in a 3:1 outline and one with parity
+on its memories. Ports,
 registers and the outcome of every access are given in the interface
 description (Earwig-LPL interface). This document gives the function, the
 number formats, the pipeline, the vertical blank sequence, the memories, the
@@ -924,6 +925,9 @@ in every view is ``lpl``, and the views are named ``lpl_par``.
 The parity logic is selected by the parameter ``PARITY`` of ``lpl``, which is
 1 when the RTL is read with the macro ``LPL_PARITY`` defined and 0 otherwise.
 The released levels are built without it, and their netlists do not change.
+The derivative's reference model and testbench are the changed design's with
+the patch ``eco/parity_tb.patch`` applied (``make eco-source`` writes them to
+``build/par/src``), since the released testbench is locked.
 
 Memory words
 ~~~~~~~~~~~~
@@ -1056,3 +1060,47 @@ write (reset sweep, blank sweep and rate limiter) stores the parity bit of
 every slot inverted. Words written meanwhile keep the inverted parity until
 they are written again. A core reset clears STATUS, PARITY_LOG and
 PARITY_TEST, and the fabric reset alone leaves them.
+
+Outline
+~~~~~~~
+
+The outline is sized as the released block's was, from the derivative's own
+synthesis: 10,643.9 um2 of cells with every flop counted as its scan flop and
+4,405.0 um2 of macros, at 63% utilization, ask for a core of 23,887 um2. A
+2:1 core of ten sites a row (0.054 um sites, 0.27 um rows) covers 0.1458 um2
+times the rows squared, so it needs 404.8 rows, and 405 rows of 4,050 sites
+give a core of 218.70 x 109.35 um (62.93%) in a die of 223.02 x 111.51 um
+(24,869 um2, aspect 2.000). That is the released outline, within the 25,600
+um2 that the next controller reserves, because the parity logic (about 280
+um2 of cells and macros) fits the room that the released netlists left under
+their outline at 63%.
+
+Floorplan and clock
+~~~~~~~~~~~~~~~~~~~
+
+The macro row stands along the north edge in data-flow order, the eight zone
+banks from the west core edge and the two gain banks at the east, with the
+released halos and pin channels. Each 256x34 is 0.57 um wider than the
+256x32 and has 79 pins on its M4 edge, so its channel carries four more
+wires. The pins keep the edges of ``lpl``: video in on the west and out on
+the east edge at the same heights, AHB-Lite, clocks, resets and scan on the
+south edge, none on the north. The power grid, the spare-cell plan and its
+grid are the released block's, and the spare grid needed no shift.
+
+The placer alone arranges the cells, as in ``lpl``. It puts the allocator
+under zone banks 0 to 5 with the configuration registers beside it, the zone
+accumulator under banks 4 to 7, the estimator in the stretch between the two
+bank groups at full height, the rate limiter under the gain banks, and the
+upsampler and gain stage in the south-east (run r39).
+
+The core clock is one tree from the south port under the released skew bound.
+Each SRAM clock gate is hung on the tree by a rule rather than by trial: the
+arrival at the macro's clock pin from each tree net within 60 um is predicted
+as the net driver's arrival plus 24 ps for the tap buffer, 0.25 ps per um of
+wire from the driver to the gate and 61 ps for the gate and its channel wire,
+and the net nearest the aim is taken, at most two gates to a net. The aim is
+30 ps ahead of the register mean at SS on the final layout, and every pin
+must land from 60 ps ahead of the mean to the mean. The tree stage's
+placement estimate puts an SRAM pin about 16 ps later against the mean than
+extraction does, so the rule aims 16 ps later at that stage (run r38). The
+released levels keep the trial of up to seven nets for each gate.
