@@ -146,14 +146,15 @@ build/eco/stamps/source.%: | build
 # The changed design follows each grade's base: the metal-only change on the routed base, the
 # frozen comparison with the base, the same checks of its final layout, and its equivalence with
 # the patched RTL. Its function checks run on the patched sources beside the base's. Each derivative
-# runs the same flow and checks as a base, timed, beside them.
+# runs the same flow and checks as a base, timed, beside them, and the parity derivative its own
+# testbench.
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci ci-function ci-bench ci-flow ci-eco ci-eco-function $(addprefix ci-flow-,$(GRADES) $(LEVELS))
+.PHONY: ci ci-function ci-bench ci-flow ci-eco ci-eco-function ci-parity-function $(addprefix ci-flow-,$(GRADES) $(LEVELS))
 ci:
 	$(MAKE) eco-source
-	$(MAKE) -j 6 ci-function ci-bench ci-eco-function $(addprefix ci-flow-,$(GRADES) $(LEVELS))
+	$(MAKE) -j 7 ci-function ci-bench ci-eco-function ci-parity-function $(addprefix ci-flow-,$(GRADES) $(LEVELS))
 
 ci-function: bench-params
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function$(if $(ECO),-eco)
@@ -167,6 +168,12 @@ ci-eco-function:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design --out $(SIGNOFF_OUT)/ci-design-$$level || exit 1; \
 	done
+
+# The parity derivative has a testbench of its own: the sign-off bench with coverage and mutants, and
+# the project's runs with the bit flips, at GAMMA_ENTRIES 8, 32 and 40 and from random starts.
+ci-parity-function:
+	$(MAKE) LEVEL=lpl_par bench-params
+	signoff run signoff/lpl_par.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function-par
 
 $(addprefix ci-flow-,$(GRADES)): ci-flow-%:
 	$(MAKE) GRADE=$* ci-flow

@@ -3,7 +3,7 @@ Runs
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level (rows named after the levels: ``lpl``, ``lpl_1500``, ``lpl_eco``,
-``lpl_1500_eco`` and ``lpl_3to1``); the
+``lpl_1500_eco``, ``lpl_3to1`` and ``lpl_par``); the
 sign-off command writes them with ``--record`` and compares later runs with
 them.
 
@@ -393,3 +393,56 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 11,603, 11,826 and 11,540 (cells)
      - r36-release
+   * - r37
+     - 32
+     - ``lpl_par`` stand-in (parity bits tied), final views; SRAM clock
+       window missed
+     - +25.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 10,526 (cells, synthesis)
+     - r37-parity-standin
+   * - r38
+     - 32
+     - ``lpl_par`` stand-in, SRAM clock gates hung by the predicted-arrival
+       rule, final views
+     - +23.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 10,526 (cells, synthesis)
+     - r38-sram-clock-rule
+   * - r39
+     - 32
+     - ``lpl_par`` from the parity RTL, final views and hand-off
+     - +21.1
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 11,742 (cells)
+     - r39-parity-layout
+   * - r40
+     - 32
+     - ``lpl_par`` sign-off try; lock and record failed
+     - +27.4
+     - 0
+     - +3.8
+     - 0
+     - 0 (deck)
+     - 11,742 (cells)
+     - r40-parity-signoff-try
+   * - r41
+     - 32
+     - the five released levels and ``lpl_par`` rebuilt in a clone, DEFs
+       compared
+     - as r26 to r29, r35, r39
+     - 0
+     - as released
+     - 0
+     - 0
+     - as released
+     - r41-released-levels-unchanged

@@ -54,7 +54,9 @@ Power and drop are estimates, since both memory views are typical only and
 their power is the stated 3.2 mW and 5 mW a macro. The DRC deck's markers in
 the 13 rules that stock blocks also break (48,683) are not judged.
 
-Still to run: the sign-off with ``--record`` once the parity testbench is in
-the lock, which also settles the lock check; the simulations of the final
-netlist and the testbench over GAMMA_ENTRIES that ``make signoff`` adds, on
-that testbench.
+The lock holds the released testbench and model as they are, so the parity
+model and tests cannot live in ``tb/``. They became the patch
+``eco/parity_tb.patch``, which ``make eco-source`` applies to a second copy of
+the changed testbench in ``build/par/src``, and the derivative's design
+description reads its bench from there. The lock check then passes, and the
+record check with the first ``--record`` run (r42).
