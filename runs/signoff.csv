@@ -94,3 +94,22 @@ lpl_eco,setup_slack_ns,0.028981
 lpl_eco,synth_cells,58182
 lpl_eco,timed_endpoints,81732
 lpl_eco,wire_length_um,434302
+lpl_par,bench_active_end_ns,40933.3
+lpl_par,bench_active_start_ns,37899.4
+lpl_par,bench_cycles,55308
+lpl_par,bench_latency_cycles,7
+lpl_par,bench_pixels_per_cycle,4
+lpl_par,cell_area_um2,11742.4
+lpl_par,core_area_um2,23914.8
+lpl_par,die_area_um2,24869
+lpl_par,die_aspect,2
+lpl_par,excepted_endpoints,338
+lpl_par,exceptions,13
+lpl_par,hold_slack_ns,0.003763
+lpl_par,max_delays_ns,13.9814
+lpl_par,period_ns,0.7407
+lpl_par,power_mw,60.495
+lpl_par,setup_slack_ns,0.027407
+lpl_par,synth_cells,58720
+lpl_par,timed_endpoints,82497
+lpl_par,wire_length_um,452734
