@@ -73,7 +73,15 @@ survivor 25 makes the upsampler check the bottom row of a line in gain bank 1
 whatever the row. The sign-off bench can raise parity errors only through
 PARITY_TEST, which inverts every slot of a written word, so a word with slot
 3 alone failing cannot arise there, and the bottom row's bank matters only
-where a line's two rows differ in parity. Survivor 90 inverts zone bank 3's
+where a line's two rows differ in parity. Both were put into the RTL by hand
+and run against the project's bit-flip runs. Survivor 25 failed
+``flip_upsampler`` (an output mismatch in line 8) and ``flip_lookahead``.
+Survivor 24 passed them, so ``flip_sweep`` now flips slot 3 of its written
+word, and the mutant fails it (PARITY_LOG read 0x02a20401 against
+0x03a20401) while the RTL passes. A sign-off bench test with PARITY_TEST
+cleared inside pass 1 at a row boundary, meant to reach survivor 25 there,
+ended in more open outcomes than the bench allows for a write in flight over
+pass 1's writes, and was not kept. Survivor 90 inverts zone bank 3's
 bank compare for the allocator's reads. The allocator reads in raster order,
 and each read of bank 3 follows a read of bank 2 at the same address, so
 under the mutant bank 3 reads that word one cycle early and holds it; no test
