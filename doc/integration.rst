@@ -434,6 +434,71 @@ its zone and gain banks. ``make LEVEL=lpl_par handoff`` writes its views into
 ``build/lpl_par/handoff/``, named ``lpl_par`` in place of ``lpl``. The macro
 in every view is ``lpl``.
 
+The die is 223.02 x 111.51 um, as for ``lpl``, and the video pins stand at
+the same heights. The south pins follow the derivative's own placement.
+Positions are in um from the die's south-west corner (run r42's layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - position
+   * - ``vi_data``, ``vi_valid``, ``vi_sof``, ``vi_eol``, ``vi_eof``
+     - west
+     - y 5.1 to 62.2
+   * - ``vo_data``, ``vo_valid``, ``vo_sof``, ``vo_eol``, ``vo_eof``
+     - east
+     - y 5.1 to 62.2, each at the height of its ``vi_*`` bit
+   * - ``core_clk``
+     - south
+     - x 103.5
+   * - ``hclk``, ``hresetn``, ``core_rst_n``
+     - south
+     - x 126.3 to 126.5
+   * - AHB-Lite
+     - south
+     - x 126.6 to 164.5
+   * - ``scan_mode``, ``scan_en``
+     - south
+     - x 159.7, x 195.8
+   * - ``scan_out``
+     - south
+     - x 164.6 to 166.3
+   * - ``scan_in``
+     - south
+     - spread from x 0.7 to 221.8, each near the start of its chain
+
+The pixel latency is 7 core cycles at 4.0 pixels per cycle at GAMMA_ENTRIES
+8, 32 and 40 (``make LEVEL=lpl_par bench-params``). The rail loop has +88.1 ps
+of setup slack into the headroom counters and +326.0 ps out of them on the
+final layout at SS. Setup slack is +27.4 ps at SS and hold slack +3.8 ps at
+FF in both modes (r42).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - SRAM macros
+     - 38.7
+   * - sequential cells
+     - 9.5
+   * - combinational cells
+     - 7.3
+   * - clock network
+     - 5.0
+   * - total
+     - 60.5
+   * - static drop inside the block
+     - 1.43% (10.0 mV)
+
+Power and drop were counted over the same test frame as the 1.35 GHz grade's
+and carry the same SRAM estimate, with the 256x34 at 3.2 mW. The register
+insertion delay at SS runs from 205.5 to 238.1 ps (range 32.5 ps), the port
+registers lie within 11.7 ps of the mean, and every SRAM clock pin lands from
+37.8 to 18.7 ps ahead of the register mean at SS.
+
 Parity status
 ~~~~~~~~~~~~~
 
