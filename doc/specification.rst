@@ -957,9 +957,12 @@ Checking and outcome
 ~~~~~~~~~~~~~~~~~~~~
 
 Parity is checked on every read whose data is used and on no read whose data
-is discarded. The zone banks are not cleared after reset, so reads that the
-released design makes of words that the frame has not written are not
-checked: the allocator's reads of zones outside the last frame's extent, which
+is discarded, with one exception: the upsampler also checks its look-ahead
+reads of the next line's first columns, whose gains are not displayed where
+that line never comes. The gain banks are written whole after every reset,
+so such a read fails only on a real error. The zone banks are not cleared
+after reset, so reads that the released design makes of words that the frame
+has not written are not checked: the allocator's reads of zones outside the last frame's extent, which
 it takes as load 0 and peak 0, and an accumulator read of a column that the
 zone row's first line did not reach. A read is one word of one bank by one
 reader. The readers are numbered by class.
@@ -984,8 +987,8 @@ reader. The readers are numbered by class.
      - the zone is granted nothing in that pass, charges no rail, and its
        target is not updated, so its gain slot stays as it stands
    * - 3
-     - upsampler, each slot whose gain it would use (the last blank finished
-       pass 0)
+     - upsampler, each slot that it reads while the last blank finished pass
+       0, look-ahead reads included
      - the slot shows the fallback gain that is displayed now, as a slot
        with written flag 0
    * - 4
