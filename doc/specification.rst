@@ -964,7 +964,11 @@ so such a read fails only on a real error. The zone banks are not cleared
 after reset, so reads that the released design makes of words that the frame
 has not written are not checked: the allocator's reads of zones outside the last frame's extent, which
 it takes as load 0 and peak 0, and an accumulator read of a column that the
-zone row's first line did not reach. A read is one word of one bank by one
+zone row's first line did not reach. In a frame whose lines differ in length,
+zones inside the extent that no line of their row reached are still read by
+the allocator and checked, so after power-up such a frame can report a
+parity error from a word that was never written. Frames of equal lines, as
+the video format requires, cover every zone inside their extent. A read is one word of one bank by one
 reader. The readers are numbered by class.
 
 .. list-table::
