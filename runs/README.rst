@@ -446,3 +446,24 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0
      - as released
      - r41-released-levels-unchanged
+   * - r42
+     - 8, 32, 40
+     - ``lpl_par`` sign-off with record
+     - +27.4
+     - 0
+     - +3.8
+     - 0
+     - 0 (deck)
+     - 11,742 (cells), 23,915 (core)
+     - r42-parity-signoff
+   * - r43
+     - 8, 32, 40
+     - CI from a fresh clone of ``9c820ce``, six levels through the ECO
+       stage, 1,395 s
+     - as r26 to r29, r35, r42
+     - 0
+     - as released
+     - 0
+     - 0
+     - as released
+     - r43-ci
