@@ -9,8 +9,55 @@ release is a commit whose layouts the sign-off command passed, first with
 checkout of the release commit with an empty build folder. The layouts are
 named as their sign-off configurations: ``lpl`` and ``lpl_1500`` are the
 bases of the two grades, and ``lpl_eco`` and ``lpl_1500_eco`` their changed
-designs, and ``lpl_3to1`` is the derivative of release 1.4. Every run named
+designs, ``lpl_3to1`` is the derivative of release 1.4 and ``lpl_par`` that of
+release 1.5. Every run named
 below is listed in the runs table with its record.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the derivative ``lpl_par`` for a timing controller that must
+detect a soft error in the limiter's SRAMs and keep it off the panel: the
+1.35 GHz grade with the changed design's function and parity on every memory
+word (Earwig-LPL specification, Derivative with parity-protected memories).
+The zone banks become ``fakeram7_256x34`` macros with a parity bit for the
+load and one for the peak, and each gain slot carries a parity bit in bit 13.
+Every reader checks the words whose data it uses and replaces a failing one
+as the specification's outcome table gives, so that no failed bits reach the
+panel or are written back; STATUS bits 4 and 5, PARITY_LOG and PARITY_TEST
+report and test it. The parity logic is selected by the parameter ``PARITY``
+of the RTL, which the macro ``LPL_PARITY`` sets, so the released levels
+synthesize to their released netlists byte for byte. The released testbench
+is locked, so the derivative's model and tests are a patch on the changed
+testbench, and the bit flips into the macro models run in the project's own
+simulations under a wrapper top.
+
+The layout comes from the released scripts with the derivative's settings.
+Its outline, sized from its own synthesis at 63% utilization, is the
+released 223.02 x 111.51 um. The SRAM clock gates are hung on the tree by a
+predicted-arrival rule instead of the released trial, which put every SRAM
+clock pin from 37.8 to 18.7 ps ahead of the register mean at SS (r38, r39).
+Signed off with ``--record`` (r42): SIGNOFF PASS, 28 checks passed, setup
++27.4 ps at SS, hold +3.8 ps at FF, 14.5 mW sequential and clock power of
+60.5 mW, 1.43% IR drop, 69,510 placed cells, insertion range 32.5 ps, port
+registers within 11.7 ps of the mean, 633 hold cells.
+
+The released five levels keep their netlists and layouts. Their final DEF
+files, rebuilt from a clean checkout of ``fb2e2d0`` with an empty build
+folder, are byte-identical to release 1.4's, and ``lpl_par``'s to r42's
+(r44). CI from a fresh clone of ``9c820ce`` passed in 1,395 s with both
+derivatives' flows and the parity testbench (r43).
+
+Open at release 1.5: ``make signoff`` of all six levels from a clean checkout
+was not run. Instead r44 built all six layouts from a clean checkout and ran
+the project's checks and the sign-off command under its release bars on
+``lpl_par`` alone; the five released levels rest on their byte-identical
+layouts, the function checks of CI on the changed RTL, and their release 1.4
+sign-off (r36). Three mutants survive on ``lpl_par``'s sign-off bench, which
+can raise parity errors only through PARITY_TEST: two are caught by the
+project's bit-flip runs, and the third changes only when zone bank 3 is read.
+The upsampler's share of PARITY_LOG.COUNT follows its read schedule, which the
+specification does not fix.
 
 Release 1.4
 -----------

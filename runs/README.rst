@@ -467,3 +467,14 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0
      - as released
      - r43-ci
+   * - r44
+     - 8, 32, 40
+     - six layouts from a clean checkout of ``fb2e2d0``, DEFs compared;
+       ``lpl_par`` project checks and release bars
+     - +27.4 (``lpl_par``)
+     - 0
+     - +3.8 (``lpl_par``)
+     - 0
+     - 0 (deck)
+     - as released, 11,742 (``lpl_par`` cells)
+     - r44-release-check
