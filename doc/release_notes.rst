@@ -42,19 +42,16 @@ Signed off with ``--record`` (r42): SIGNOFF PASS, 28 checks passed, setup
 60.5 mW, 1.43% IR drop, 69,510 placed cells, insertion range 32.5 ps, port
 registers within 11.7 ps of the mean, 633 hold cells.
 
-The released five levels keep their netlists and layouts. Their final DEF
-files, rebuilt from a clean checkout of ``fb2e2d0`` with an empty build
-folder, are byte-identical to release 1.4's, and ``lpl_par``'s to r42's
-(r44). CI from a fresh clone of ``9c820ce`` passed in 1,395 s with both
-derivatives' flows and the parity testbench (r43).
+The released five levels keep their netlists and layouts. ``make signoff``
+from a clean checkout of ``7a13d96`` with an empty build folder rebuilt all
+six levels and gave SIGNOFF PASS for each under its release bars, with the
+lock check and the record check (21 of 21 each), in 11,256 s (r45); the five
+released levels' final DEF files are byte-identical to release 1.4's and
+``lpl_par``'s to r42's. CI from a fresh clone of ``9c820ce`` passed in
+1,395 s with both derivatives' flows and the parity testbench (r43).
 
-Open at release 1.5: ``make signoff`` of all six levels from a clean checkout
-was not run. Instead r44 built all six layouts from a clean checkout and ran
-the project's checks and the sign-off command under its release bars on
-``lpl_par`` alone; the five released levels rest on their byte-identical
-layouts, the function checks of CI on the changed RTL, and their release 1.4
-sign-off (r36). Three mutants survive on ``lpl_par``'s sign-off bench, which
-can raise parity errors only through PARITY_TEST: two are caught by the
+Open at release 1.5: three mutants survive on ``lpl_par``'s sign-off bench,
+which can raise parity errors only through PARITY_TEST: two are caught by the
 project's bit-flip runs, and the third changes only when zone bank 3 is read.
 The upsampler's share of PARITY_LOG.COUNT follows its read schedule, which the
 specification does not fix.

@@ -478,3 +478,14 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - as released, 11,742 (``lpl_par`` cells)
      - r44-release-check
+   * - r45
+     - 8, 32, 40
+     - make signoff from a clean checkout of release 1.5, all six levels,
+       release bars
+     - +29.0, +23.8, +29.0, +23.8, +24.5, +27.4
+     - 0
+     - +2.4, +3.5, +2.8, +3.5, +3.5, +3.8
+     - 0
+     - 0 (deck)
+     - as released, 11,742 (``lpl_par`` cells)
+     - r45-release
