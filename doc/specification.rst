@@ -298,7 +298,7 @@ The rate limiter moves the stored gain ``g`` of the zone toward the target::
 
     g = g + max(-STEP, min(STEP, target - g))
 
-and stores it with the written flag set.
+and stores it as written (with the current mark).
 
 In the changed design of release 1.3, CTRL bit 2 (FAST_FALL) is a setting that
 commits with the others. With the active FAST_FALL at 1, a gain above its
@@ -315,20 +315,25 @@ rail loop keep their cycles.
 Gain slots, sweep and fallback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each 16-bit gain slot holds the gain in bits 11:0 and the written flag in bit
-12; bits 15:13 are 0. The upsampler uses a slot's gain only if its written
-flag is 1 and the last blank finished pass 0. Otherwise it uses the fallback
-gain. The fallback gain is the fallback of the last blank that finished pass
-0, or unity (0x800) when the last blank did not finish pass 0 or when no
-blank has run since reset.
+Each 16-bit gain slot holds the gain in bits 11:0 and the written mark in bit
+12; bits 15:13 are 0. A slot is written when its mark equals the block's
+current mark. The upsampler uses the gain of a written slot and the fallback
+gain for any other slot. A core reset sets the current mark to 1 and the
+fallback gain to unity (0x800), and the reset sweep writes every slot with
+gain 0x800 and mark 0.
 
-During pass 0, while the banks are not otherwise used, the gain sweep reads
-every gain word and writes it back with every written flag cleared. A slot
-whose gain was not displayed in the last frame (its flag was 0, or the last
-blank did not finish pass 0) is given the fallback gain that the last frame
-displayed. Every slot then holds the gain that was on the panel, so the rate
-limiter starts from it, and a zone that the next passes do not reach falls
-back to the new fallback gain.
+The current mark and the fallback gain change only at ``T_SCALE`` of a blank
+that finishes pass 0. There the mark is inverted and the fallback gain becomes
+the blank's fallback. During pass 0, while the banks are not otherwise used,
+the gain sweep reads every gain word and writes each slot back with the gain
+that it displayed in the last frame and the current mark, so the sweep
+changes no displayed gain. At ``T_SCALE`` every slot becomes unwritten. The
+rate limiter starts each zone from the gain that was on the panel, and a zone
+that the class passes do not write shows the new fallback gain.
+
+A blank that does not finish pass 0 therefore changes no displayed gain.
+Every zone shows in the next frame the gain that it showed in the frame
+before, and the next blank that finishes pass 0 steps from that gain.
 
 Overrun
 ~~~~~~~
@@ -338,8 +343,8 @@ sets the sticky ``STATUS.OVERRUN``. No zone bank read and no gain bank write
 of the sequence happens in or after the cycle ``t_s`` in which that group is
 in the input port register. The gains already written stay. A gain word
 whose write falls at or after ``t_s`` keeps its old contents, so the zones in
-it keep their swept value and a written flag of 0. Pass 0 counts as
-finished when ``t_s > t_e + T_SCALE``.
+it keep their swept value and stay unwritten. Pass 0 counts as finished when
+``t_s > t_e + T_SCALE``.
 
 Schedule constants
 ~~~~~~~~~~~~~~~~~~
@@ -482,7 +487,7 @@ use other banks. The gain banks are read by the upsampler in active video,
 and read and written by the sweep and the rate limiter in the blank. Row
 parity banking lets the upsampler read both rows of a line in one cycle.
 
-After a core reset a sweep writes 0x0800 (gain unity, written flag 0) to
+After a core reset a sweep writes 0x0800 (gain unity, written mark 0) to
 every slot of both gain banks, one word of each bank a cycle, before
 ``STATUS.READY`` is set. The zone banks are not cleared: only words that
 the frame covered are read as data.
@@ -946,10 +951,10 @@ stay ``fakeram_256x64``.
      - 33 peak parity, 32 load parity, 31:22 peak, 21:0 load
      - bit 33 makes bits 33 and 31:22 even, bit 32 makes bits 32 and 21:0 even
    * - gain slot (16 bits, four a word)
-     - 15:14 zero, 13 parity, 12 written flag, 11:0 gain
+     - 15:14 zero, 13 parity, 12 written mark, 11:0 gain
      - bit 13 makes bits 13:0 even
 
-The reset sweep therefore writes 0x2800 to every slot (gain 0x800, flag 0,
+The reset sweep therefore writes 0x2800 to every slot (gain 0x800, mark 0,
 parity 1). Every write generates fresh parity, unless PARITY_TEST asks for
 it inverted.
 
@@ -991,28 +996,26 @@ reader. The readers are numbered by class.
      - the zone is granted nothing in that pass, charges no rail, and its
        target is not updated, so its gain slot stays as it stands
    * - 3
-     - upsampler, each slot that it reads while the last blank finished pass
-       0, look-ahead reads included
-     - the slot shows the fallback gain that is displayed now, as a slot
-       with written flag 0
+     - upsampler, each slot that it reads, look-ahead reads included
+     - the slot shows the fallback gain that is displayed now, as an
+       unwritten slot
    * - 4
-     - pass-0 sweep, each slot, when it keeps written slots (the last blank
-       finished pass 0)
-     - the slot is taken as the fallback gain that the last frame displayed,
-       with flag 0, and written back with fresh parity
+     - pass-0 sweep, each slot
+     - the slot is taken as the fallback gain that the last frame displayed
+       and written back with the current mark and fresh parity
    * - 5
      - rate limiter, every slot of every gain word that it fetches in passes
        1 to 8
      - the slot is replaced in the limiter's copy by the fallback gain that
-       the last frame displayed, with flag 0 and fresh parity; a zone granted
+       the last frame displayed, unwritten and with fresh parity; a zone granted
        in that pass steps from it, and a zone not granted is written back
        with it
 
 A full-white zone is the most current a zone can draw, so a bad statistic in
 the accumulator or in pass 0 can only lower the global scale. A zone whose
 word fails in a class pass is handled like a zone that an overrun leaves
-unreached: a zone not yet granted in the blank keeps its swept slot (flag 0)
-and shows the new fallback gain, and a zone granted earlier in the blank from
+unreached: a zone not yet granted in the blank keeps its swept slot, which is
+unwritten, and shows the new fallback gain, and a zone granted earlier in the blank from
 a good read keeps that grant. Only pass 0 takes a failing word as full-white,
 because a substitute that matched a later class would grant and step the zone
 a second time, with a request that the global sum never held.
@@ -1044,8 +1047,7 @@ until the next first error.
 The upsampler reads the two slots of a zone column (its top and bottom rows)
 each time a line needs the column, up to two columns ahead of use, and reads
 the first three columns of the next line ahead of its start. It checks every
-slot that it reads while the last blank finished pass 0, including the
-look-ahead reads near a line's end whose gains are not displayed. A bad slot
+slot that it reads, including the look-ahead reads near a line's end whose gains are not displayed. A bad slot
 is therefore counted once or more on every line that reads its column, and
 the number of class-3 reads in COUNT follows the upsampler's read schedule,
 which this specification does not fix. The first error's class, bank, word and
@@ -1054,9 +1056,10 @@ reader's count is exact: one read per pass per zone word inside the extent
 (classes 1 and 2), one per segment (class 0), and one per gain word and bank
 in the sweep (class 4) and per fetched gain word in each class pass (class 5).
 
-The accumulator checks a word one cycle after the bank returns it and writes
-the sum one cycle later than the released design, in a store stage that
-generates the parity. The blank's schedule constants and the pixel latency
+The accumulator checks a word one cycle after the bank returns it. It
+generates the parity bits beside the sum and writes the word in the same cycle
+as the released design, three cycles after its read, so that no read meets a
+write in one bank. The blank's schedule constants and the pixel latency
 are those of the released levels. A failing read reaches STATUS and
 PARITY_LOG two cycles after the cycle in which the bank returns its data.
 

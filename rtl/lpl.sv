@@ -303,7 +303,7 @@ module lpl #(
 
   // blank sequence
   logic [11:0] fallback_gain;
-  logic        slots_valid;
+  logic        written_mark;
   logic        up_rd_en0;
   logic [7:0]  up_rd_addr0;
   logic        up_rd_en1;
@@ -314,7 +314,6 @@ module lpl #(
   logic        seq_running;
   logic        sweep_start;
   logic [11:0] sweep_fallback;
-  logic        sweep_keep;
   logic        target_fetch;
   logic        target_valid;
   logic        target_update;
@@ -343,11 +342,10 @@ module lpl #(
     .alloc_rd_fail    (alloc_rd_fail),
     .ev_overrun       (ev_overrun),
     .fallback_gain    (fallback_gain),
-    .slots_valid      (slots_valid),
+    .written_mark     (written_mark),
     .seq_running      (seq_running),
     .sweep_start      (sweep_start),
     .sweep_fallback   (sweep_fallback),
-    .sweep_keep       (sweep_keep),
     .target_fetch     (target_fetch),
     .target_valid     (target_valid),
     .target_update    (target_update),
@@ -367,7 +365,7 @@ module lpl #(
     .seq_running    (seq_running),
     .sweep_start    (sweep_start),
     .sweep_fallback (sweep_fallback),
-    .sweep_keep     (sweep_keep),
+    .written_mark   (written_mark),
     .target_fetch   (target_fetch),
     .target_valid   (target_valid),
     .target_update  (target_update),
@@ -408,7 +406,7 @@ module lpl #(
     .cfg_hstep     (cfg_hstep),
     .cfg_vstep     (cfg_vstep),
     .fallback_gain (fallback_gain),
-    .slots_valid   (slots_valid),
+    .written_mark  (written_mark),
     .up_rd_en0     (up_rd_en0),
     .up_rd_addr0   (up_rd_addr0),
     .up_rd_en1     (up_rd_en1),

@@ -21,11 +21,10 @@ module lpl_alloc #(
   input  logic         alloc_rd_fail,
   output logic         ev_overrun,
   output logic [11:0]  fallback_gain,
-  output logic         slots_valid,
+  output logic         written_mark,
   output logic         seq_running,
   output logic         sweep_start,
   output logic [11:0]  sweep_fallback,
-  output logic         sweep_keep,
   output logic         target_fetch,
   output logic         target_valid,
   output logic         target_update,
@@ -139,24 +138,22 @@ module lpl_alloc #(
     .gated_clk   (datapath_clk)
   );
 
-  // fallback gain and slot validity
+  // fallback gain and written mark
+  // Both change only where a blank finishes pass 0. The mark inverts there, so every slot that
+  // the class passes do not write falls back, and a blank cut earlier leaves the display as it was.
   always_ff @(posedge clk) begin
     if (rst) begin
       fallback_gain <= 12'h800;
-      slots_valid <= 1'b0;
-    end else if (at_snapshot) begin
-      fallback_gain <= 12'h800;
-      slots_valid <= 1'b0;
+      written_mark <= 1'b1;
     end else if (at_scale && !frame_start) begin
       fallback_gain <= target_gain;
-      slots_valid <= 1'b1;
+      written_mark <= ~written_mark;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
     if (at_snapshot) begin
       sweep_fallback <= fallback_gain;
-      sweep_keep <= slots_valid;
     end
   end
 

@@ -11,7 +11,7 @@ module lpl_column_gain #(
   input  logic [9:0]         cfg_zone_h,
   input  logic [11:0]        cfg_vstep,
   input  logic [11:0]        fallback_gain,
-  input  logic               slots_valid,
+  input  logic               written_mark,
   output logic               up_rd_en0,
   output logic [7:0]         up_rd_addr0,
   output logic               up_rd_en1,
@@ -24,9 +24,9 @@ module lpl_column_gain #(
   output logic [31:0]        parity_record
 );
 
-  function automatic logic [11:0] zone_gain(input logic [15:0] slot, input logic use_slots,
-                                            input logic [11:0] fallback);
-    return (use_slots && slot[12]) ? slot[11:0] : fallback;
+  function automatic logic [11:0] zone_gain(input logic [15:0] slot, input logic good,
+                                            input logic mark, input logic [11:0] fallback);
+    return (good && slot[12] == mark) ? slot[11:0] : fallback;
   endfunction
 
   function automatic logic [4:0] top_row(input logic [5:0] region);
@@ -255,7 +255,7 @@ module lpl_column_gain #(
   // parity of the slots that the reads use
   // Every slot of both banks is checked straight from the macros and copies of the column and
   // row banks pick the result, so the check runs beside the slot multiplexer and off its
-  // select's fan-out. A failing slot shows the fallback, as with flag 0.
+  // select's fan-out. A failing slot shows the fallback, as an unwritten one.
   logic [3:0] slot_fail [2];
   logic       top_fail;
   logic       bottom_fail;
@@ -300,8 +300,8 @@ module lpl_column_gain #(
       if (rst) begin
         parity_fail <= '0;
       end else begin
-        parity_fail[0] <= slots_valid && (bank_fail[0] || (start_of_frame && |frame_fail));
-        parity_fail[1] <= slots_valid && bank_fail[1];
+        parity_fail[0] <= bank_fail[0] || (start_of_frame && |frame_fail);
+        parity_fail[1] <= bank_fail[1];
       end
       fail_slot[0] <= !start_of_frame ? read_column : (frame_fail[0] ? 2'd0 : frame_fail[1] ? 2'd1 : 2'd2);
       fail_slot[1] <= read_column;
@@ -322,8 +322,8 @@ module lpl_column_gain #(
   always_ff @(posedge clk) begin
     pick_queue <= read_queue;
     pick_column <= read_column;
-    pick_top <= zone_gain(word_top[16*read_column +: 16], slots_valid && !top_fail, fallback_gain);
-    pick_bottom <= zone_gain(word_bottom[16*read_column +: 16], slots_valid && !bottom_fail, fallback_gain);
+    pick_top <= zone_gain(word_top[16*read_column +: 16], !top_fail, written_mark, fallback_gain);
+    pick_bottom <= zone_gain(word_bottom[16*read_column +: 16], !bottom_fail, written_mark, fallback_gain);
     pick_weight <= read_weight;
   end
 
@@ -377,7 +377,7 @@ module lpl_column_gain #(
 
   // gains of the first columns at a start of frame
   for (genvar c = 0; c < 3; c++) begin : first_columns
-    assign frame_gain[c] = zone_gain(up_rd_data0[16*c +: 16], slots_valid && !slot_fail[0][c], fallback_gain);
+    assign frame_gain[c] = zone_gain(up_rd_data0[16*c +: 16], !slot_fail[0][c], written_mark, fallback_gain);
   end
 
   // columns ahead of the current line

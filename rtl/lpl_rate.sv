@@ -9,7 +9,7 @@ module lpl_rate #(
   input  logic        seq_running,
   input  logic        sweep_start,
   input  logic [11:0] sweep_fallback,
-  input  logic        sweep_keep,
+  input  logic        written_mark,
   input  logic        target_fetch,
   input  logic        target_valid,
   input  logic        target_update,
@@ -118,20 +118,20 @@ module lpl_rate #(
   assign sweep_write = sweep_active & sweep_count[0] & (sweep_count >= 10'd3);
   assign sweep_addr = sweep_count[0] ? 8'(sweep_count[9:1] - 9'd1) : sweep_count[8:1];
 
-  // a slot not displayed in the last frame takes the fallback it displayed
+  // every slot takes the gain it displayed, marked as written
   function automatic logic [63:0] swept(input logic [63:0] word, input logic [11:0] fallback,
-                                        input logic keep);
+                                        input logic mark);
     for (int s = 0; s < 4; s++) begin
-      if (keep && word[16 * s + 12]) begin
-        swept[16 * s +: 16] = {4'b0000, word[16 * s +: 12]};
+      if (word[16 * s + 12] == mark) begin
+        swept[16 * s +: 16] = {3'b000, mark, word[16 * s +: 12]};
       end else begin
-        swept[16 * s +: 16] = {4'b0000, fallback};
+        swept[16 * s +: 16] = {3'b000, mark, fallback};
       end
     end
   endfunction
 
-  assign sweep_word0 = swept(bank_word, sweep_fallback, sweep_keep);
-  assign sweep_word1 = swept(merge_word, sweep_fallback, sweep_keep);
+  assign sweep_word0 = swept(bank_word, sweep_fallback, written_mark);
+  assign sweep_word1 = swept(merge_word, sweep_fallback, written_mark);
 
   // pass word fetch, two cycles ahead of the first zone of the word
   always_ff @(posedge clk) begin
@@ -185,12 +185,12 @@ module lpl_rate #(
     end
   end
 
-  assign slot_new = limit_update ? {4'b0001, gain_new} : limit_slot;
+  assign slot_new = limit_update ? {3'b000, written_mark, gain_new} : limit_slot;
 
   // parity of the gain slots
-  // A slot is checked as its word comes from the bank, by the sweep only when it keeps written
-  // slots. A failing slot enters the holding registers as the fallback that the last frame
-  // displayed, flag 0, so the limiter steps from it and the failed bits are never written back.
+  // A slot is checked as its word comes from the bank. A failing slot enters the holding
+  // registers as the fallback that the last frame displayed, not written, so the limiter steps
+  // from it and the failed bits are never written back.
   function automatic logic [15:0] fresh_slot(input logic [12:0] value, input logic invert);
     return {2'b00, ^value ^ invert, value};
   endfunction
@@ -203,7 +203,6 @@ module lpl_rate #(
 
   if (PARITY) begin : g_parity
     logic [3:0]  slot_fail [2];
-    logic        check;
     logic [1:0]  word_fail;
     logic [1:0]  lowest [2];
     logic [15:0] substitute;
@@ -212,12 +211,11 @@ module lpl_rate #(
     logic [7:0]  fetch_word;
     logic        fetch_bank_q;
 
-    assign check = sweep_active ? sweep_keep : 1'b1;
-    assign substitute = fresh_slot({1'b0, sweep_fallback}, 1'b0);
+    assign substitute = fresh_slot({~written_mark, sweep_fallback}, 1'b0);
 
     for (genvar b = 0; b < 2; b++) begin : g_check
       for (genvar s = 0; s < 4; s++) begin : g_slot
-        assign slot_fail[b][s] = check && ^bank_rdata[b][16 * s +: 14];
+        assign slot_fail[b][s] = ^bank_rdata[b][16 * s +: 14];
         assign checked_rdata[b][16 * s +: 16] = slot_fail[b][s] ? substitute : bank_rdata[b][16 * s +: 16];
       end
 

@@ -351,6 +351,18 @@ module lpl_zone_acc #(
     write_word <= {new_peak, new_load} | {32{update_fail}};
   end
 
+  // parity of the write word, generated beside the sum so that the write keeps its cycle; a
+  // write one cycle later would meet the read of the next line's column 0 in zone bank 0
+  logic [1:0] write_parity;
+
+  if (PARITY) begin : g_write_parity
+    always_ff @(posedge clk) begin
+      write_parity <= update_fail ? 2'b00 : {^new_peak, ^new_load};
+    end
+  end else begin : g_no_write_parity
+    assign write_parity = '0;
+  end
+
   // extent of the finished frame
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -388,33 +400,6 @@ module lpl_zone_acc #(
   end
 
   // zone banks of 34 bits, each field with its parity bit
-  // The parity takes a store stage of its own after the write word, whose bits already fan out
-  // to all eight banks. A zone comes back no sooner than 32 cycles later.
-  logic        store_valid;
-  logic [2:0]  store_bank;
-  logic [7:0]  store_addr;
-  logic [33:0] store_word;
-
-  if (PARITY) begin : g_store
-    always_ff @(posedge clk) begin
-      if (rst)
-        store_valid <= 1'b0;
-      else
-        store_valid <= write_valid;
-    end
-
-    always_ff @(posedge clk) begin
-      store_bank <= write_bank;
-      store_addr <= write_addr;
-      store_word <= {^write_word[31:22], ^write_word[21:0], write_word};
-    end
-  end else begin : g_no_store
-    assign store_valid = 1'b0;
-    assign store_bank = '0;
-    assign store_addr = '0;
-    assign store_word = '0;
-  end
-
   for (genvar bank = 0; bank < (PARITY ? 8 : 0); bank++) begin : g_parity_bank
     logic read_here;
     logic write_here;
@@ -423,10 +408,10 @@ module lpl_zone_acc #(
     logic [7:0] addr;
 
     assign read_here = record_valid && !record_first && record_bank == 3'(bank);
-    assign write_here = store_valid && store_bank == 3'(bank);
+    assign write_here = write_valid && write_bank == 3'(bank);
     assign alloc_here = alloc_rd_en && alloc_rd_bank == 3'(bank);
     assign ce = (read_here || write_here || alloc_here) && !scan_en;
-    assign addr = write_here ? store_addr : alloc_rd_en ? alloc_rd_addr : record_addr;
+    assign addr = write_here ? write_addr : alloc_rd_en ? alloc_rd_addr : record_addr;
 
     lpl_sram_256x34 u_bank (
       .clk         (clk),
@@ -434,7 +419,7 @@ module lpl_zone_acc #(
       .test_enable (scan_en),
       .we          (write_here),
       .addr        (addr),
-      .wdata       (store_word ^ {{2{parity_invert}}, 32'd0}),
+      .wdata       ({write_parity ^ {2{parity_invert}}, write_word}),
       .rdata       ({bank_parity[bank], bank_rdata[bank]})
     );
   end
