@@ -72,7 +72,10 @@ reason = "the fabric reset reaches the core domain only through its own two-flop
 
 # Power and drop are judged over one frame of active video, where the statistics and pixel
 # paths run at four pixels a cycle; the workload's full blanks would otherwise dilute them.
+# They are taken at the slow corner, since the drop limit of 3% is a share of its 0.63 V
+# supply (18.9 mV), and the typical corner's 0.7 V would allow 21.0 mV.
 [power]
+corner = "SS"
 workload = "test=workload"
 from_ns = "active_start_ns"
 to_ns = "active_end_ns"
