@@ -229,12 +229,14 @@ $(addprefix eco-layout-,$(GRADES)): eco-layout-%:
 $(addprefix level-layout-,$(LEVELS)): level-layout-%:
 	$(MAKE) LEVEL=$* gds picture final handoff
 
+# SIGNOFF_FLAGS="--release --record" renews runs/signoff.csv from a new layout's run
+SIGNOFF_FLAGS ?= --release
 signoff-grade: gds picture final handoff scan-sim xprop-sim bench-params equiv-final $(if $(ECO),,check-floorplan)
 	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \
 	  --design $(GRADE_NAME) --rail-loop $(BUILD_DIR)/reports/6_final.rpt
 	python3 scripts/slvt_share.py $(BUILD_DIR)/6_final.v > $(BUILD_DIR)/reports/slvt_final.rpt \
 	  || { cat $(BUILD_DIR)/reports/slvt_final.rpt; exit 1; }
 	cat $(BUILD_DIR)/reports/slvt_final.rpt
-	signoff run $(SIGNOFF_CONFIG) --release
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	python3 scripts/clock_share.py --activity $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/activity/activity.tcl \
 	  --instances $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/power/instances.tsv --output $(BUILD_DIR)/reports/clock_share.rpt

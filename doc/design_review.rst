@@ -138,8 +138,9 @@ G1 to G5 above are older.
      - With one parity bit, a zone missed by two short blanks in a row takes
        a two-frame-old gain as new.
      - medium
-     - Written flags are cleared by the sweep in pass 0 of every blank; a
-       blank that does not finish pass 0 makes every slot use the fallback.
+     - The sweep in pass 0 of every blank writes each slot with the current
+       mark, and the mark inverts only at ``T_SCALE``, after the sweep has
+       ended, so no slot carries a mark from an earlier blank.
      - ``test=overrun``
    * - S5
      - After a short blank the rate limiter starts from the stored gain, not
@@ -404,7 +405,7 @@ G1 to G5 above are older.
        no further error reported.
      - high
      - A failing slot is replaced in the reader's copy by the fallback gain
-       that the last frame displayed, with flag 0 and fresh parity. The
+       that the last frame displayed, unwritten and with fresh parity. The
        limiter steps from that value and writes it back, so the failed bits
        are never written.
      - project run ``flip_limiter`` (gain bit 11 flipped between the sweep

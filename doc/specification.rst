@@ -929,7 +929,7 @@ in every view is ``lpl``, and the views are named ``lpl_par``.
 
 The parity logic is selected by the parameter ``PARITY`` of ``lpl``, which is
 1 when the RTL is read with the macro ``LPL_PARITY`` defined and 0 otherwise.
-The released levels are built without it, and their netlists do not change.
+The released levels are built without it and contain no parity logic.
 The derivative's reference model and testbench are the changed design's with
 the patch ``eco/parity_tb.patch`` applied (``make eco-source`` writes them to
 ``build/par/src``), since the released testbench is locked.
