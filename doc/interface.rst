@@ -124,11 +124,14 @@ transfers get a zero-wait OKAY.
    * - word transfer, core running
      - OKAY; a read returns the register, a write updates it
    * - ``hsize`` other than 2, or ``haddr[1:0]`` not 0
-     - two-cycle ERROR, no effect
+     - two-cycle ERROR with no wait state before it, no effect
    * - address not in the map
      - OKAY, reads 0, writes ignored
    * - core in reset, as seen in the fabric domain
-     - two-cycle ERROR, no effect
+     - two-cycle ERROR with no wait state before it, no effect
+   * - transfer held after ``hresetn`` rises, or in flight when the core reset
+       is asserted
+     - wait states (``hreadyout`` low), then OKAY or the two-cycle ERROR
 
 Register map
 ------------
@@ -367,8 +370,10 @@ Requests that meet
    * - start of frame during the gain sweep after reset
      - ignored, with every group up to the next start of frame after READY
    * - core reset during a transfer
-     - the transfer ends with OKAY or ERROR; a write may or may not take
-       effect; later transfers get ERROR until the core leaves reset
+     - the transfer ends with OKAY or ERROR, and a write may or may not take
+       effect. A read that ends with OKAY returns the register's value from
+       before the reset. Later transfers get ERROR until the fabric domain
+       sees the core out of reset (Earwig-LPL specification, Resets)
    * - fabric reset during a transfer
      - the transfer is abandoned; a write may or may not take effect; the core
        keeps running

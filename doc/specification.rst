@@ -94,12 +94,16 @@ The block relies on the following properties of its source:
 
 - Every line of a frame has the same length, a multiple of 4 pixels and at
   least 128 pixels.
-- At least 32 cycles pass between an end-of-frame group and the next
-  start-of-frame group.
+- The next start-of-frame group comes at ``t_s >= t_e + 32``, where ``t_e``
+  and ``t_s`` are the cycles in which the end-of-frame group and that group
+  are in the input port register.
 - The vertical blank, from the end-of-frame group to the next start of frame,
   is at least ``T_END`` cycles (see `Vertical blank sequence`_) for the gains
   of every zone to be renewed. A shorter blank is legal and is handled as an
   overrun.
+
+Lines and frames have no greatest length. The accumulator and the upsampler
+hold every position beyond the grid at zone column 63 and row 31.
 
 The output repeats the input's valid and markers 7 cycles later, with every
 code multiplied by its gain. In a cycle with ``vo_valid`` low, ``vo_sof``,
@@ -366,9 +370,13 @@ Schedule constants
 The values of the implementation are measured by the testbench and kept in
 the model; they are listed in the interface description. With
 ``T_END = 18,506`` the sequence fits a 10-line blank of 19,200 cycles with 694
-cycles to spare, 3.6% of the blank. Pass 0 takes 2,048 cycles and 31 of
-pipeline, the scale divide 17 cycles, and each class pass 2,048 cycles with no
-gap, so the eight passes end 16,384 cycles after ``T_PASS``.
+cycles to spare, 3.6% of the blank. ``T_SCALE`` is the sum of ``T_P0``, the
+2,048 zone reads of pass 0 (one a cycle), 9 cycles for the last request to
+reach the global sum, 17 for the scale divide and 4 for the ratio-to-gain
+table that gives the fallback gain: 32 + 2,048 + 9 + 17 + 4 = 2,110. The class
+passes write a gain word every 4 cycles with no gap between passes, so the
+last word of pass 8 is written at ``T_PASS + 7 * 2,048 + 4 * 511`` = 18,505,
+and ``T_END`` is the cycle after it.
 
 Width of the rail loop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -458,7 +466,8 @@ Output code
 
 With ENABLE at 1 each code becomes ``min(1023, (code * gain + 1024) >> 11)``.
 With ENABLE at 0 the gain is 0x800 and every code passes unchanged. The
-statistics path and the blank sequence run whatever ENABLE is.
+statistics path, the blank sequence and the upsampler's reads of the gain
+slots, with their parity checks (class 3), run whatever ENABLE is.
 
 Memories
 --------
@@ -481,11 +490,17 @@ Memories
      - bank ``r mod 2``, word ``(r div 2) * 16 + c div 4``
 
 The zone banks are written by the accumulator in active video and read by
-the allocator in the blank. Each bank sees a segment end at most every 32
-cycles, since lines are at least 32 groups long and neighbouring columns
-use other banks. The gain banks are read by the upsampler in active video,
-and read and written by the sweep and the rate limiter in the blank. Row
-parity banking lets the upsampler read both rows of a line in one cycle.
+the allocator in the blank. Segment ends in one bank are at least
+``ZONE_W / 4`` cycles apart. The closest pair falls at a line wrap: where a
+line's last zone column is a multiple of 8 it lies in bank 0, and the next
+line's column 0, also in bank 0, ends its segment ``ZONE_W / 4`` cycles later
+(4 cycles at ZONE_W 16 with no idle cycle between lines). In every level the
+accumulator reads the old word in the cycle after a segment end and writes the
+new one three cycles after that read, a cycle before the earliest next read
+of that bank, so a read never meets a write in one bank. The gain banks are
+read by the upsampler in active video, and read and written by the sweep and
+the rate limiter in the blank. Row parity banking lets the upsampler read both
+rows of a line in one cycle.
 
 After a core reset a sweep writes 0x0800 (gain unity, written mark 0) to
 every slot of both gain banks, one word of each bank a cycle, before
@@ -584,6 +599,13 @@ stable under a second toggle, and two-flop synchronizers for both toggles and
 for each domain's view of the other's reset. Crossing paths are bounded with
 set_max_delay, never removed by clock groups.
 
+``hclk`` may stop between transfers. While no transfer is in progress the core
+needs nothing from ``hclk``, so video, commits and the blank sequence go on,
+and transfers work again once ``hclk`` restarts. ``hclk`` must run while
+``core_rst_n`` is low, because the slave clears its side of the request
+handshake on ``hclk`` edges. Otherwise the core can carry out the last
+transfer again after its reset.
+
 Resets
 ~~~~~~
 
@@ -596,11 +618,20 @@ transfer in the first cycle after ``hresetn`` rises is captured and held with
 
 A core reset alone returns every core register and setting to its reset
 value, clears the status, stops any blank sequence, runs the gain sweep and
-holds video off until the first start of frame after the sweep. While the
-fabric domain sees the core in reset the slave answers every transfer with
-an ERROR response and drops writes. A transfer in flight when the core reset
-is asserted ends with ERROR or OKAY, and its write may or may not take
-effect.
+holds video off until the first start of frame after the sweep. The output
+port register clears ``vo_valid``, the markers and ``vo_data`` at the first
+``core_clk`` edge after ``core_rst_n`` falls. ``STATUS.READY`` is set at the
+258th ``core_clk`` edge after ``core_rst_n`` rises (two synchronizer edges,
+then 256 sweep cycles), or at the 259th where the rise meets an edge.
+
+While the fabric domain sees the core in reset the slave answers every
+transfer with an ERROR response and drops writes. A transfer whose address
+phase ends up to the third ``hclk`` edge after ``core_rst_n`` rises gets
+ERROR (up to the fourth where the rise meets an edge), and later transfers
+reach the core. A transfer in flight when the core reset is asserted ends with
+ERROR or OKAY, and its write may or may not take effect. A read that ends with
+OKAY returns the register's value from before the reset, because the slave
+completes only on the core's answer, which was read before the reset.
 
 A fabric reset alone resets the slave. The core keeps its settings and keeps
 processing video. A write in flight when ``hresetn`` is asserted may or may
@@ -1057,11 +1088,16 @@ reader's count is exact: one read per pass per zone word inside the extent
 in the sweep (class 4) and per fetched gain word in each class pass (class 5).
 
 The accumulator checks a word one cycle after the bank returns it. It
-generates the parity bits beside the sum and writes the word in the same cycle
-as the released design, three cycles after its read, so that no read meets a
-write in one bank. The blank's schedule constants and the pixel latency
+generates the parity bits beside the sum, so the write keeps the cycle given
+in Memories. The blank's schedule constants and the pixel latency
 are those of the released levels. A failing read reaches STATUS and
 PARITY_LOG two cycles after the cycle in which the bank returns its data.
+
+Pass 0 reads zone ``z`` in cycle ``T_P0 + z``, in raster order, and the sweep
+reads gain word ``a`` of both banks in cycle ``T_P0 + 2 * a``, both counted
+from ``t_e``. Each read's data returns in the next cycle, so a failing read of
+pass 0 reaches STATUS and PARITY_LOG in cycle ``T_P0 + z + 3`` and one of the
+sweep in cycle ``T_P0 + 2 * a + 3``.
 
 ``PARITY_TEST`` is a test control, not a setting: it is not committed and acts
 from the core cycle after the write. While its bit 0 is 1, every zone bank
