@@ -26,7 +26,10 @@ came from a review of the release 1.5 plan (the derivative with
 parity-protected memories), read against the requirements, the specification
 and interface, the rate limiter's and allocator's RTL and the 256x34 macro's
 views. That review numbered them G1 and G2, and they are renamed here because
-G1 to G5 above are older.
+G1 to G5 above are older. J1 to J3 are faults of release 1.5, each shown by a failing
+input after its sign-off. J4 to J6 came from working cases through their
+repair, read against the specification, the RTL of the allocator, rate
+limiter, upsampler and accumulator, and simulations of the repaired RTL.
 
 .. list-table::
    :header-rows: 1
@@ -427,3 +430,72 @@ G1 to G5 above are older.
        pass 2 and ahead of pass 4 keeps its pass-2 slot; zones failing in
        every class pass are never granted), and the sign-off bench's
        ``parity_zone``
+   * - J1
+     - In ``lpl_par`` the accumulator's write meets its own read in zone
+       bank 0. ZONE_W 16, LAST_COL 8 and no idle cycle between lines: the
+       last group of column 8 (bank 0, word ``r * 8 + 1``) ends its segment in
+       cycle t, the next line's column 0 (bank 0, word ``r * 8``) in t + 4.
+       The store stage wrote column 8 in t + 5, the cycle in which column 0's
+       old word was read, so the read took the write's address. The dark
+       column-0 zones were computed from another word, and STATUS.ZONE_PARITY
+       was set with PARITY_LOG 0x00000008 although PARITY_TEST was never
+       written.
+     - high
+     - The parity bits are registered beside the write word, and the write
+       keeps the released cycle, three cycles after its read. Segment ends in
+       one bank are at least four cycles apart, so no read meets a write.
+     - TESTJ1
+   * - J2
+     - A blank cut before ``T_SCALE`` shows the next frame at unity gain.
+       Code 1000 settled at gain 821 under GLOBAL_LIMIT 150,000 with STEP
+       32; a start of frame 1,910 cycles after the end of frame, and the next
+       frame showed 1000 as 1000, then 984, 969 and so on, above the global
+       limit for about 38 frames. The snapshot set the fallback gain to unity
+       and every slot invalid until ``T_SCALE``, and the next sweep wrote that
+       unity into every slot.
+     - high
+     - Bit 12 of a slot is a written mark compared with a current mark, which
+       inverts, with the fallback gain, only at ``T_SCALE`` of a blank that
+       finishes pass 0. The sweep writes every slot with its displayed gain
+       and the current mark, so a blank cut earlier changes no displayed
+       gain.
+     - TESTJ2
+   * - J3
+     - The static drop was judged at the typical corner, whose supply is
+       0.7 V, so the 3% limit stood at 21.0 mV instead of the
+       specification's 18.9 mV, and the recorded shares were of 0.7 V.
+     - medium
+     - Power and drop are taken at the slow corner (0.63 V) in every level's
+       sign-off configuration, and every drop is stated in mV and as a share
+       of 0.63 V.
+     - ``ir`` check of RUNSJ3
+   * - J4
+     - A run of blanks cut before ``T_SCALE`` keeps every gain of the last
+       blank that finished pass 0. A dark frame with one bright pixel per
+       zone is granted gain 0xFFE everywhere, and grey frames of code 512
+       then follow with blanks of 1,000 cycles. Every zone keeps 0xFFE and
+       shows 1023 where 163 is due at the global limit, for as long as the
+       blanks stay short.
+     - medium
+     - None. Without pass 0 the block has no scale for the new picture, and
+       the rule keeps what the last finished allocation granted. Every short
+       blank sets OVERRUN, and the specification (Overrun) requires full
+       blanks for the gains to follow the picture.
+     - not covered by a test
+   * - J5
+     - A blank cut after ``T_SCALE`` shows every zone that the class passes
+       did not reach at the new fallback gain, which can differ from its last
+       gain by more than STEP (STEP 0x100, gains 0xCEE, a cut at
+       ``T_SCALE + 1``, and the next frame shows 0x6EE).
+     - low
+     - None. The specification (Overrun) keeps this rule, so that unreached
+       zones take the new global scale.
+     - ``test=overrun``
+   * - J6
+     - A sweep or limiter read whose write a start of frame cuts off is still
+       checked and counted in ``lpl_par``, while its data is discarded, and
+       its failed bits stay in the bank.
+     - low
+     - The specification (Checking and outcome) states it; the design keeps
+       the count.
+     - not covered by a test

@@ -364,9 +364,10 @@ Requests that meet
      - the words that the sweep writes from the next core cycle on carry
        inverted parity
    * - start of frame before the blank sequence ends
-     - the sequence stops and OVERRUN is set; after ``T_SCALE`` the gains
-       written so far stay and unreached zones show the new fallback gain,
-       and before it every zone shows the gain of the frame before
+     - the sequence stops and OVERRUN is set; where ``t_s > t_e + T_SCALE``
+       the gains written so far stay and unreached zones show the new
+       fallback gain, and otherwise every zone shows the gain of the frame
+       before
    * - start of frame during the gain sweep after reset
      - ignored, with every group up to the next start of frame after READY
    * - core reset during a transfer

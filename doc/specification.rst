@@ -345,10 +345,14 @@ Overrun
 A start-of-frame group that arrives before ``T_END`` stops the sequence and
 sets the sticky ``STATUS.OVERRUN``. No zone bank read and no gain bank write
 of the sequence happens in or after the cycle ``t_s`` in which that group is
-in the input port register. The gains already written stay. A gain word
-whose write falls at or after ``t_s`` keeps its old contents, so the zones in
-it keep their swept value and stay unwritten. Pass 0 counts as finished when
-``t_s > t_e + T_SCALE``.
+in the input port register. The gains already written stay, and a gain word
+whose write falls at or after ``t_s`` keeps its old contents. Pass 0 counts
+as finished when ``t_s > t_e + T_SCALE``. After that, the zones of a word
+that its class pass did not reach keep their swept value, unwritten, and show
+the new fallback gain. A blank cut earlier changes no displayed gain (see
+`Gain slots, sweep and fallback`_), and a run of such blanks keeps every gain
+of the last blank that finished pass 0, so the source must give full blanks
+for the gains to follow the picture.
 
 Schedule constants
 ~~~~~~~~~~~~~~~~~~
@@ -993,9 +997,10 @@ Checking and outcome
 ~~~~~~~~~~~~~~~~~~~~
 
 Parity is checked on every read whose data is used and on no read whose data
-is discarded, with one exception: the upsampler also checks its look-ahead
+is discarded, with two exceptions. The upsampler also checks its look-ahead
 reads of the next line's first columns, whose gains are not displayed where
-that line never comes. The gain banks are written whole after every reset,
+that line never comes, and a sweep or limiter read whose write a start of
+frame cuts off is still checked. The gain banks are written whole after every reset,
 so such a read fails only on a real error. The zone banks are not cleared
 after reset, so reads that the released design makes of words that the frame
 has not written are not checked: the allocator's reads of zones outside the last frame's extent, which
@@ -1053,10 +1058,10 @@ a second time, with a request that the global sum never held.
 
 A failing gain slot is never written back. The sweep and the rate limiter
 write the substitute in its place, so the failed bits are gone from the bank
-after the blank, and the limiter steps from the gain that was on the panel
-rather than from the failed value. A bad slot that the upsampler reads shows
-the fallback gain for at most the rest of the frame, until the next sweep
-rewrites it.
+once a sweep write reaches the word, and the limiter steps from the gain that
+was on the panel rather than from the failed value. A bad slot that the
+upsampler reads shows the fallback gain until a sweep write reaches its word,
+which is within the next blank unless a start of frame cuts the sweep short.
 
 Status, log and test control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
