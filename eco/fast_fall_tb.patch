@@ -35,14 +35,14 @@ diff --git a/tb/lpl_model.sv b/tb/lpl_model.sv
          if (data[1]) update = 1;
        end else if (w == W_STATUS) begin
          if (data[0]) overrun = 0;
-@@ -603,7 +605,8 @@ package lpl_model_pkg;
+@@ -605,7 +607,8 @@ package lpl_model_pkg;
              last_ratio[z] = int'(ratio);
              if (T_PASS + k * 2048 + 4 * (z >> 2) < cut) begin
                g = slot[z][11:0];
 -              g += imax(-step, imin(step, target - g));
 +              if (fast_fall && target < g) g = target;
 +              else g += imax(-step, imin(step, target - g));
-               slot[z] = {3'b0, 1'b1, g[11:0]};
+               slot[z] = {3'b0, mark, g[11:0]};
              end
            end
 diff --git a/tb/lpl_tb.sv b/tb/lpl_tb.sv
@@ -73,7 +73,7 @@ diff --git a/tb/lpl_tb.sv b/tb/lpl_tb.sv
      send_frame(128, 4, blank_after_pass(1, 2));
    endtask
  
-@@ -2087,11 +2088,225 @@ module lpl_tb #(
+@@ -2101,11 +2102,225 @@ module lpl_tb #(
      if (missed) fail("the schedule constants of the model differ from the implementation");
    endtask
  
@@ -104,7 +104,7 @@ diff --git a/tb/lpl_tb.sv b/tb/lpl_tb.sv
 +  // gains and settings that the next blank starts from, after its sweep
 +  function automatic void save_gains();
 +    foreach (start_gain[z])
-+      start_gain[z] = m0().slot[z][12] && m0().p0_done ? int'(m0().slot[z][11:0]) : m0().fallback;
++      start_gain[z] = m0().shown_gain(z);
 +    start_step = m0().step;
 +    start_col = m0().last_col;
 +    start_row = m0().last_row;
@@ -131,7 +131,7 @@ diff --git a/tb/lpl_tb.sv b/tb/lpl_tb.sv
 +        if (!apart)
 +          fail($sformatf("bench: zone %0d, gain 0x%03h, target 0x%03h, STEP 0x%03h do not give %s",
 +                         z, g, target, start_step, names[kind]));
-+        if (m0().slot[z] != {4'b0001, 12'(expected)})
++        if (m0().slot[z] != {3'b000, m0().mark, 12'(expected)})
 +          fail($sformatf("rate limit of zone %0d: gain 0x%03h to target 0x%03h gave 0x%03h, expected %s to 0x%03h",
 +                         z, g, target, m0().slot[z][11:0], names[kind], expected));
 +        if (m0().zone_gain[z] != expected) fail($sformatf("bench: zone %0d does not show its new gain", z));

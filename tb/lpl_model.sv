@@ -136,7 +136,7 @@ package lpl_model_pkg;
     int        seg_peak;
     bit [31:0] zone [2048];
     bit [15:0] slot [2048];
-    bit        p0_done;
+    bit        mark;
     int        fallback;
     bit        blank_open;
     longint    t_e;
@@ -194,7 +194,7 @@ package lpl_model_pkg;
       m.seg_peak = seg_peak;
       m.zone = zone;
       m.slot = slot;
-      m.p0_done = p0_done;
+      m.mark = mark;
       m.fallback = fallback;
       m.blank_open = blank_open;
       m.t_e = t_e;
@@ -222,7 +222,7 @@ package lpl_model_pkg;
           m.extra_lines != extra_lines || m.last_col != last_col || m.last_row != last_row ||
           m.in_reset != in_reset || m.accepting != accepting || m.x != x || m.y != y ||
           m.frame_col != frame_col || m.seg_open != seg_open || m.seg_col != seg_col ||
-          m.seg_sum != seg_sum || m.seg_peak != seg_peak || m.p0_done != p0_done ||
+          m.seg_sum != seg_sum || m.seg_peak != seg_peak || m.mark != mark ||
           m.fallback != fallback || m.blank_open != blank_open || m.t_e != t_e ||
           m.expect_q.size() != expect_q.size() || m.applied.size() != applied.size())
         return 0;
@@ -300,7 +300,7 @@ package lpl_model_pkg;
       seg_sum = 0;
       seg_peak = 0;
       for (int z = 0; z < 2048; z++) slot[z] = 16'h0800;
-      p0_done = 0;
+      mark = 1;
       fallback = 12'h800;
       blank_open = 0;
       t_e = 0;
@@ -447,9 +447,13 @@ package lpl_model_pkg;
       y = 0;
       frame_col = 0;
       seg_open = 0;
-      for (int z = 0; z < 2048; z++)
-        zone_gain[z] = (slot[z][12] && p0_done) ? int'(slot[z][11:0]) : fallback;
+      for (int z = 0; z < 2048; z++) zone_gain[z] = shown_gain(z);
       vline = -1;
+    endfunction
+
+    // a slot is written when its mark is the current one
+    function int shown_gain(int z);
+      return slot[z][12] == mark ? int'(slot[z][11:0]) : fallback;
     endfunction
 
     // pixel path
@@ -555,27 +559,25 @@ package lpl_model_pkg;
       blank_open = 0;
       if (cut < T_END) overrun = 1;
 
-      // sweep, with the fallback that the frame displayed
+      // sweep, every slot to the gain that it showed, with the current mark
       for (int a = 0; a < 256; a++)
         if (T_SWEEP + 2 * a < cut)
           for (int b = 0; b < 2; b++)
             for (int s = 0; s < 4; s++) begin
               int z = (2 * (a / 16) + b) * 64 + 4 * (a % 16) + s;
-              if (slot[z][12] && p0_done) slot[z] = {4'b0, slot[z][11:0]};
-              else slot[z] = {4'b0, fallback[11:0]};
+              int g = shown_gain(z);
+              slot[z] = {3'b0, mark, g[11:0]};
             end
 
-      if (cut <= T_SCALE) begin
-        p0_done = 0;
-        fallback = 12'h800;
-        return;
-      end
+      // a blank cut before the scale changes no displayed gain
+      if (cut <= T_SCALE) return;
 
       sum = zone_requests();
       scale = global_scale(sum);
       new_fallback = ratio_to_gain(int'(scale >> 5));
       last_sum = sum;
       last_scale = scale;
+      mark = !mark;
 
       // class passes with the rail loop
       for (int i = 0; i < 8; i++) begin
@@ -604,11 +606,10 @@ package lpl_model_pkg;
             if (T_PASS + k * 2048 + 4 * (z >> 2) < cut) begin
               g = slot[z][11:0];
               g += imax(-step, imin(step, target - g));
-              slot[z] = {3'b0, 1'b1, g[11:0]};
+              slot[z] = {3'b0, mark, g[11:0]};
             end
           end
 
-      p0_done = 1;
       fallback = new_fallback;
     endfunction
 

@@ -1335,8 +1335,8 @@ module lpl_tb #(
     cuts = '{full, full, 600, full, T_PASS + 4 * 60, full};
     foreach (cuts[i]) frame_with_status(256, 16, cuts[i]);
 
-    // a cut after pass 0 leaves the zones of gain word 3 with the flag
-    // cleared by the sweep, so they show the fallback and not their gains
+    // a cut after pass 0 leaves the zones of gain word 3 unwritten, so they
+    // show the fallback and not the gains that the sweep kept
     program_zones(16, 2);
     program_curve(1536, 64, 0);
     commit(1);
@@ -1454,7 +1454,7 @@ module lpl_tb #(
     check_status_and_clear();
     from_fallback = swept_fallback + (m0().fallback > swept_fallback + 64 ? 64 :
                                       m0().fallback < swept_fallback - 64 ? -64 : m0().fallback - swept_fallback);
-    if (m0().slot[2047][12] == 0 || m0().slot[2047][11:0] == from_fallback)
+    if (m0().slot[2047][12] != m0().mark || m0().slot[2047][11:0] == from_fallback)
       fail("bench: the gain of zone 2047 does not depend on the sweep keeping it");
   endtask
 
@@ -2022,23 +2022,34 @@ module lpl_tb #(
     code = first_out[first_out.size() - 1][29:20];
   endtask
 
-  // kind 0: pass 0 finished, 1: word 0 of pass 1 written, 2: no overrun
-  task automatic probe_event(int kind, int cut, int fallback_code, output bit seen);
+  // Kind 0: pass 0 finished, seen as zone 0 falling back from the target
+  // that the frame before showed. Kind 1: word 0 of pass 1 written, seen as
+  // zone 0 showing its target after a frame at the fallback. Kind 2: no
+  // overrun. A probe shows what its frame shows, so the frame before is
+  // brought to the gain that the kind needs where the last probe left another.
+  int target_code;
+  int fallback_code;
+  int shown_code = -1;
+
+  task automatic probe_event(int kind, int cut, output bit seen);
     bit overrun;
     int code;
+    if (kind == 0 && shown_code != target_code) probe(T_PASS + 72, overrun, shown_code);
+    if (kind == 1 && shown_code != fallback_code) probe((T_SCALE + T_PASS) / 2 + 1, overrun, shown_code);
     probe(cut, overrun, code);
+    shown_code = code;
     case (kind)
-      0: seen = code != 512;
-      1: seen = code != 512 && code != fallback_code;
+      0: seen = code != target_code;
+      1: seen = code != fallback_code;
       default: seen = !overrun;
     endcase
   endtask
 
-  task automatic search_event(int kind, int fallback_code, int lo, int hi, output int first);
+  task automatic search_event(int kind, int lo, int hi, output int first);
     bit seen;
     while (hi - lo > 1) begin
       int mid = (lo + hi) / 2;
-      probe_event(kind, mid, fallback_code, seen);
+      probe_event(kind, mid, seen);
       if (seen) hi = mid;
       else lo = mid;
     end
@@ -2046,12 +2057,12 @@ module lpl_tb #(
   endtask
 
   task automatic test_schedule();
-    int  fallback_code;
     int  first;
     bit  overrun;
     bit  early_seen;
     bit  late_seen;
     int  edges [3] = '{T_SCALE + 1, T_PASS + 1, T_END};
+    int  search_end [3] = '{T_PASS, 19300, 19300};
     string names [3] = '{"T_SCALE", "T_PASS", "T_END"};
     bit  missed = 0;
     late_ok = 1;
@@ -2070,20 +2081,23 @@ module lpl_tb #(
     monitor_on = 0;
     check_reads = 0;
     measuring = 1;
-    probe(T_SCALE + 1, overrun, fallback_code);
+    probe((T_SCALE + T_PASS) / 2 + 1, overrun, fallback_code);
+    probe(T_PASS + 72, overrun, target_code);
+    shown_code = target_code;
+    if (fallback_code == target_code)
+      fail("the fallback gain after pass 0 equals the target of zone 0, the schedule cannot be probed");
     for (int kind = 0; kind < 3; kind++) begin
-      probe_event(kind, edges[kind] - 1, fallback_code, early_seen);
-      probe_event(kind, edges[kind], fallback_code, late_seen);
+      probe_event(kind, edges[kind] - 1, early_seen);
+      probe_event(kind, edges[kind], late_seen);
       if (early_seen || !late_seen) begin
         deadline = $realtime + 2.0e6;
-        search_event(kind, fallback_code, kind == 2 ? T_PASS : 32, 19300, first);
+        search_event(kind, kind == 2 ? T_PASS : 32, search_end[kind], first);
         $display("schedule: %s measured %0d, model %0d", names[kind], kind == 2 ? first : first - 1,
                  edges[kind] - (kind == 2 ? 0 : 1));
         missed = 1;
       end
     end
     foreach (cands[i]) cands[i].expect_q.delete();
-    if (fallback_code == 512) fail("the fallback gain after pass 0 is unity, the schedule cannot be probed");
     if (missed) fail("the schedule constants of the model differ from the implementation");
   endtask
 
