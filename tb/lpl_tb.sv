@@ -739,12 +739,70 @@ module lpl_tb #(
   longint out_count = 0;
   longint sof_seen = 0;
 
+  // displayed codes of a flat scene, frame to frame
+  // Every code is compared with the one at its place in the frame before: it
+  // must not move by more than the STEP of the blank between allows, nor rise
+  // above the highest gain that the last finished allocation grants, and a
+  // blank cut before T_SCALE must leave it as it was. The settings and the
+  // frame size must stay while the watch is on.
+  int     watch_code = -1;
+  int     watch_last [$];
+  int     watch_now [$];
+  int     watch_frame_step;
+  int     watch_step;
+  int     watch_ceiling;
+  bit     watch_held;
+
+  function automatic int flat_output(int gain);
+    int v = (watch_code * gain + 1024) >> 11;
+    return v > 1023 ? 1023 : v;
+  endfunction
+
+  // at an output start of frame, for the blank ahead of it
+  function automatic void watch_frame();
+    watch_last = watch_now;
+    watch_now.delete();
+    watch_step = watch_frame_step;
+    watch_frame_step = m0().step;
+    watch_held = out_last.size() > 0 && cyc - out_last[out_last.size() - 1] <= T_SCALE;
+    watch_ceiling = 0;
+    for (int z = 0; z < 2048; z++)
+      watch_ceiling = imax(watch_ceiling, m0().ratio_to_gain(m0().last_ratio[z]));
+  endfunction
+
+  function automatic void watch_group();
+    for (int p = 0; p < 4; p++)
+      for (int ch = 0; ch < 3; ch++) begin
+        int code = vo_data[30 * p + 10 * ch +: 10];
+        int index = watch_now.size();
+        watch_now.push_back(code);
+        if (index < watch_last.size()) begin
+          int was = watch_last[index];
+          int reach = ((watch_step + 2) * watch_code + 2047) / 2048 + 1;
+          string where = $sformatf("output group %0d pixel %0d", index / 12, p);
+          if (watch_held && code != was)
+            fail($sformatf("%s shows code %0d as %0d after %0d in the frame before, across a blank cut before T_SCALE",
+                           where, watch_code, code, was));
+          if (code > was + reach || code < was - reach)
+            fail($sformatf("%s shows code %0d as %0d after %0d in the frame before, a gain step beyond STEP 0x%03h",
+                           where, watch_code, code, was, watch_step));
+          if (code > was && code > flat_output(watch_ceiling))
+            fail($sformatf("%s shows code %0d as %0d after %0d, above the %0d of gain 0x%03h that the last finished allocation grants",
+                           where, watch_code, code, was, flat_output(watch_ceiling), watch_ceiling));
+        end
+      end
+  endfunction
+
   always @(negedge core_clk) begin
     if (monitor_on) begin
       model_t keep [$];
       string    msg;
       string    m;
       bit       all_ok;
+      if (watch_code >= 0 && vo_valid === 1'b1) begin
+        if (vo_sof === 1'b1) watch_frame();
+        watch_group();
+      end
       all_ok = 1;
       keep.delete();
       msg = "";
@@ -819,7 +877,10 @@ module lpl_tb #(
 
   // evenly spaced knots, current ~ code^2.2, full scale per color
   task automatic program_gamma_std();
-    int full [3] = '{4095, 3300, 2600};
+    program_gamma_law('{4095, 3300, 2600});
+  endtask
+
+  task automatic program_gamma_law(int full [3]);
     for (int ch = 0; ch < 3; ch++)
       for (int e = 0; e < GAMMA_ENTRIES; e++) begin
         int knot = e * (1024 / GAMMA_ENTRIES);
@@ -1347,6 +1408,77 @@ module lpl_tb #(
       if (m0().slot[word3_zones[i]][11:0] != m0().fallback) kept = 1;
     if (!kept) fail("bench: the gains of gain word 3 equal the fallback");
     status_race_tests();
+    cut_before_scale();
+  endtask
+
+  // zone gains of the frame in progress against the frame before
+  int shown_before [2048];
+  int step_before;
+
+  function automatic void keep_shown();
+    shown_before = m0().zone_gain;
+    step_before = m0().step;
+  endfunction
+
+  // every zone in view moves by at most STEP and rises to no more than its
+  // target, and after a blank cut before T_SCALE it does not move
+  function automatic void check_shown(bit held);
+    for (int z = 0; z < 2048; z++)
+      if (z % 64 <= m0().last_col + 1 && z / 64 <= m0().last_row + 1) begin
+        int gain = m0().zone_gain[z];
+        int was = shown_before[z];
+        int target = m0().ratio_to_gain(m0().last_ratio[z]);
+        if (held && gain != was)
+          fail($sformatf("zone %0d shows gain 0x%03h after 0x%03h, across a blank cut before T_SCALE", z, gain, was));
+        if (gain > was + step_before || gain < was - step_before)
+          fail($sformatf("zone %0d shows gain 0x%03h after 0x%03h, a step beyond STEP 0x%03h", z, gain, was, step_before));
+        if (gain > was && gain > target)
+          fail($sformatf("zone %0d rose to gain 0x%03h, above its target 0x%03h", z, gain, target));
+      end
+    keep_shown();
+  endfunction
+
+  // Flat frames at the global limit settle at one gain well below unity,
+  // with a large STEP first. A start of frame 200 cycles ahead of T_SCALE
+  // must then leave every zone where it was, and the full blank after it
+  // must step from there.
+  task automatic cut_before_scale();
+    int settle_blank = blank_after_pass(1, 6);
+    reset_pulse(0);
+    wait_ready();
+    program_zones(16, 2);
+    program_shifts(6, 6);
+    program_gamma_law('{4095, 4095, 4095});
+    queue_write(A_GLOBAL_LIMIT, 150000);
+    queue_write(A_STEP, 12'hFFF);
+    burst_write();
+    commit(1);
+    scene_blocks(16, 2, 1000, 1000, 0);
+    jitter = 0;
+    peak_pct = 0;
+    send_frame(256, 8, 0);
+    wr(A_STEP, 32);
+    commit(1);
+    wait_cycles(LATENCY + 2);
+    watch_code = 1000;
+    watch_now.delete();
+    send_frame(256, 8, settle_blank);
+    for (int z = 0; z < 2048; z++)
+      if (z % 64 <= 16 && z / 64 <= 4 && m0().zone_gain[z] != m0().ratio_to_gain(m0().last_ratio[z]))
+        fail($sformatf("bench: zone %0d has not settled at its target", z));
+    if (12'h800 - m0().zone_gain[0] <= 32) fail("bench: the settled gain is within STEP of unity");
+    $display("cut before T_SCALE: code 1000 settled at %0d, gain 0x%03h", flat_output(m0().zone_gain[0]),
+             m0().zone_gain[0]);
+    keep_shown();
+    send_frame(256, 8, settle_blank);
+    check_shown(0);
+    send_frame(256, 8, T_SCALE - 200);
+    check_shown(1);
+    send_frame(256, 8, T_END + 10);
+    check_shown(0);
+    wait_cycles(LATENCY + 2);
+    watch_code = -1;
+    check_status_and_clear();
   endtask
 
   // STATUS access started at the aligned edge, with an overrun start of frame
