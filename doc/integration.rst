@@ -6,10 +6,11 @@ the scaler abutting its west edge and panel compensation its east edge, in
 two speed grades: ``core_clk`` at 1.35 GHz or at 1.5 GHz at SS. Both have the
 same ports, outline, pin edges, latency and register map. This note gives
 what the chip level needs beyond the ports and registers, which the
-Earwig-LPL interface describes. Figures are from release 1.3's bases, the
-sign-off runs r26 (1.35 GHz) and r27 (1.5 GHz) and their layouts, where a
-paragraph does not name another run; the changed designs (r28, r29) keep them
-but where the release notes' release 1.3 table shows otherwise.
+Earwig-LPL interface describes. Figures are from the layouts of run r46,
+their flow reports and their hand-off sessions, where a paragraph does not
+name another run. The changed designs' clock and rail loop figures are those
+of their bases to within 0.1 ps, and their hold in the timing views is given
+apart.
 
 Views
 -----
@@ -60,10 +61,10 @@ bit 2 (FAST_FALL) in metal alone. ``make ECO=1 handoff`` writes the changed
 design's views into ``build/lpl_eco/handoff/`` and
 ``build/lpl_1500_eco/handoff/`` under the same file names. A chip that takes
 the changed design takes all of its views: the GDS differs from the base on
-M1 to M6 and their vias (M1 to M5 in the 1.5 GHz grade), the netlist in the
-connections of 21 spare cells, and the timing views and parasitics are
-written again from the changed layout. The outline, the pins, the abstract and the base
-layers are those of the base. The register map gains FAST_FALL (Earwig-LPL
+M1 to M6 and their vias in both grades, the netlist in the connections of 21
+spare cells, and the timing views and parasitics are written again from the
+changed layout. The outline, the pins, the abstract and the base layers are
+those of the base. The register map gains FAST_FALL (Earwig-LPL
 interface, Register map); nothing else at the ports changes.
 
 The timing views are written without the port's driving cell, which would
@@ -81,8 +82,8 @@ The die is 223.02 x 111.51 um in both grades. The video input pins are on
 the west edge and the video output pins on the east edge at the same heights,
 bit for bit, so the pixel bus passes straight through the strip. No pin is on
 the north edge. The south pins follow the placement of the logic that they
-serve, so their positions differ between the grades. Positions are in um
-from the die's south-west corner.
+serve, so most of their positions differ between the grades. Positions are in
+um from the die's south-west corner, as the final layouts of r46 place them.
 
 .. list-table::
    :header-rows: 1
@@ -101,28 +102,29 @@ from the die's south-west corner.
      - the same
    * - ``core_clk``
      - south
-     - x 103.5
+     - x 126.5
      - x 126.5
    * - ``hclk``, ``hresetn``, ``core_rst_n``
      - south
-     - x 122.7 to 126.5
-     - x 111.9 to 119.6
+     - x 111.7 to 122.2
+     - x 105.8 to 114.5
    * - AHB-Lite (``haddr``, ``hwdata``, ``hrdata``, ``hsel``, ``htrans``,
        ``hwrite``, ``hsize``, ``hready``, ``hreadyout``, ``hresp``)
      - south
-     - x 123.7 to 136.0
-     - x 107.6 to 137.6
+     - x 111.8 to 137.1
+     - x 105.9 to 138.9
    * - ``scan_mode``, ``scan_en``
      - south
-     - x 123.5, x 20.6
-     - x 112.8, x 112.2
+     - x 113.2, x 111.2
+     - x 107.6, x 108.6
    * - ``scan_out``
      - south
-     - x 133.7 to 155.3
-     - x 171.4 to 173.1
+     - x 167.7 to 169.2
+     - x 167.1 to 168.8
    * - ``scan_in``
      - south
-     - spread from x 0.7 to 221.8, each near the start of its chain
+     - x 0.7 to 1.8 (chains 0 to 5 and 10 to 15) and x 221.5 to 221.8
+       (chains 6 to 9)
      - the same
 
 Timing
@@ -137,7 +139,7 @@ against ``core_clk`` at SS in both grades.
 
 The rail loop, the one-cycle update of the headroom counters from the rail
 grants, has this setup slack on the final layout at SS with extracted
-parasitics (the flow's final report):
+parasitics (the flow's final report of r46):
 
 .. list-table::
    :header-rows: 1
@@ -146,22 +148,23 @@ parasitics (the flow's final report):
      - into the counters
      - out of the counters
    * - 1.35 GHz
-     - +76.2 ps
-     - +330.5 ps
+     - +75.6 ps
+     - +324.7 ps
    * - 1.5 GHz
-     - +53.5 ps
-     - +265.8 ps
+     - +67.1 ps
+     - +233.4 ps
 
 The timing views leave out the port driving cell of the constraints
 (BUFx4), which the chip's own driver replaces. Without it, hold from the
-video inputs to the input registers reads +32.7, +13.7 and +2.2 ps at SS, TT
-and FF in the 1.35 GHz base's views, and +2.0, +4.7 and +0.9 ps in the
-1.5 GHz base's views, whose input registers lie later on the tree (release
-1.2's 1.5 GHz views read -4.6 ps at SS). The changed designs' views read
-+0.7 ps (1.35 GHz) and +0.8 ps (1.5 GHz) at FF. With the BUFx4 driver that the
-specification gives every input, the sign-off's hold is met in both grades.
-The margin without a driver is under a picosecond at FF, so the chip level
-should keep at least the delay of that driver in front of the video inputs.
+video inputs to the input registers reads +26.7, +13.8 and +4.5 ps at SS, TT
+and FF in the 1.35 GHz base's views, and +2.8, -0.2 and -2.0 ps in the
+1.5 GHz base's views (the hand-off sessions of r46). The changed designs'
+views read +3.8 ps (1.35 GHz) and -2.4 ps (1.5 GHz) at FF. With the BUFx4
+driver that the specification gives every input, hold is met in both grades
+and both forms on the final layout, with at least +5.0 ps at FF (the flow's
+final report of r46). Without a driver the 1.5 GHz grade's video inputs fail
+hold at TT and FF, so the chip level must keep at least the delay of that
+driver in front of the video inputs.
 
 Power
 -----
@@ -169,7 +172,7 @@ Power
 VDD and VSS are the M9 straps, 1.6 um wide every 10.8 um, running north to
 south. The chip's grid should join every strap. With the testbench's
 workload (about 3 us of active video in a 512 x 32 frame, at each grade's
-clock) the sign-off counted:
+clock) the sign-off runs r26 (1.35 GHz) and r27 (1.5 GHz) counted:
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +215,9 @@ Clocks and resets
 ``core_clk`` (1.35 or 1.5 GHz) and ``hclk`` (200 MHz) are asynchronous. One
 tree from the ``core_clk`` port drives all registers and clock gates. The
 chip's clock budget should take these insertion delays to the registers,
-from the flow's final report on the extracted layout. They count the port's
-driving cell of the constraints (BUFx4) and the 5% derate, and leave the
-SRAM clock pins out:
+from the flow's final report of r46 on the extracted layout. They count the
+port's driving cell of the constraints (BUFx4) and the 5% derate, and leave
+the SRAM clock pins out:
 
 .. list-table::
    :header-rows: 1
@@ -224,49 +227,50 @@ SRAM clock pins out:
      - mean
      - range
    * - 1.35 GHz, SS
-     - 219.2 to 249.7 ps
-     - 231.6 ps
-     - 30.5 ps
+     - 224.5 to 252.9 ps
+     - 234.8 ps
+     - 28.4 ps
    * - 1.35 GHz, TT
-     - 156.7 to 179.5 ps
-     - 166.9 ps
+     - 161.8 to 184.6 ps
+     - 170.6 ps
      - 22.8 ps
    * - 1.35 GHz, FF
-     - 120.9 to 141.9 ps
-     - 131.7 ps
-     - 21.0 ps
+     - 128.1 to 147.1 ps
+     - 135.7 ps
+     - 19.0 ps
    * - 1.5 GHz, SS
-     - 210.8 to 243.3 ps
-     - 225.4 ps
-     - 32.5 ps
+     - 221.2 to 248.9 ps
+     - 230.9 ps
+     - 27.7 ps
    * - 1.5 GHz, TT
-     - 151.3 to 173.7 ps
-     - 162.3 ps
-     - 22.4 ps
+     - 160.2 to 181.1 ps
+     - 168.5 ps
+     - 21.0 ps
    * - 1.5 GHz, FF
-     - 119.4 to 136.2 ps
-     - 128.1 ps
-     - 16.8 ps
+     - 126.4 to 144.5 ps
+     - 134.1 ps
+     - 18.0 ps
 
 The timing views give the clock tree's own delay, without a driving cell and
 without derate, as the least and greatest clock tree path from the
-``core_clk`` pin. At the smallest input slew of their tables these are 124.4
-and 236.5 ps (SS), 92.9 and 170.4 ps (TT) and 75.3 and 135.7 ps (FF) in the
-1.35 GHz grade, and 135.8 and 226.8 ps (SS), 102.0 and 166.4 ps (TT) and
-83.7 and 133.5 ps (FF) in the 1.5 GHz grade, in release 1.2's views (r23,
-r24), which release 1.3's were not measured against; the least is an SRAM
-clock pin. The video port registers lie within 10.5 ps of the register mean
-at every corner, so the abutting blocks can budget against one latency.
+``core_clk`` pin. For a rising edge at the smallest input slew of their
+tables these are 160.4 and 236.5 ps (SS), 121.5 and 175.3 ps (TT) and 100.2
+and 140.9 ps (FF) in the 1.35 GHz grade, and 160.7 and 241.8 ps (SS), 121.0
+and 177.7 ps (TT) and 99.0 and 144.8 ps (FF) in the 1.5 GHz grade, in the
+views of r46. The least is an SRAM clock pin. The video port registers lie
+within 18.0 ps of the register mean at every corner in the 1.35 GHz grade
+and within 7.7 ps in the 1.5 GHz grade, so the abutting blocks can budget
+against one latency.
 
 The SRAM clock pins are clocked through a clock gate each, driven by a tap
 buffer beside a tree driver, and aimed at 30 ps ahead of the register mean
-at SS. They read -78.4 to +40.6 ps at SS and -41.9 to +31.7 ps at FF in the
-1.35 GHz base and -58.8 to +4.3 ps at SS and -30.5 to +8.1 ps at FF in the
+at SS. They read -47.5 to +3.6 ps at SS and -24.0 to +7.4 ps at FF in the
+1.35 GHz base and -50.0 to +15.4 ps at SS and -25.9 to +14.2 ps at FF in the
 1.5 GHz base (negative is ahead). ``hclk`` reaches its registers in 49 to
-61 ps at SS in the 1.35 GHz grade and 62 to 75 ps in the 1.5 GHz grade, in
-the flow's report. The clock path transition limit is a tenth of the grade's
-period, 74.07 and 66.67 ps; the slowest pin of the trees reads 66.4 ps
-and 61.1 ps at SS.
+61 ps at SS in the 1.35 GHz grade and 51 to 62 ps in the 1.5 GHz grade, in
+the flow's final report of r46. The clock path transition limit is a tenth of
+the grade's period, 74.07 and 66.67 ps, and the slowest pin of the trees reads
+59.7 ps and 56.7 ps at SS (r46).
 
 Both resets may be asserted at any time and must be held low for at least
 20 ns. ``hresetn`` must be released synchronously to ``hclk``.
@@ -275,8 +279,8 @@ Test
 ----
 
 Scan shift runs with ``scan_mode`` and ``scan_en`` at 1 and both clocks at up
-to 100 MHz. The 16 chains hold about 1,050 core flops each (chains 0 to 14)
-and the 85 fabric-domain flops (chain 15); every stage inverts, since the
+to 100 MHz. The 16 chains hold 1,058 or 1,059 core flops each (chains 0 to
+14) and the 85 fabric-domain flops (chain 15); every stage inverts, since the
 scan flops have only an inverted output. ``scan_mode`` at 1 also routes both
 reset ports straight to the registers. The scan outputs are held at 0 while
 ``scan_mode`` is 0.
@@ -334,14 +338,14 @@ name as a reference register.
      - ``hclk``
      - output, 0 to 2,500 ps
 
-Setup has over 7 ns of slack on every chain port at every corner in both
-grades. Hold is tight at the chain inputs: without a port driver the worst
-hold slack from a ``scan_in`` port is +14.1 ps at SS, +6.8 ps at TT and
-+3.1 ps at FF in the 1.35 GHz base, and +16.5, +11.9 and +5.4 ps in the
-1.5 GHz base (the hand-off sessions of r26 and r27); the changed designs'
-views read +1.7 ps and +5.3 ps at FF. The chip's own driver
-and wire add delay to that path, and the chip level must check hold at the
-scan inputs with them in place.
+Setup has over 6.9 ns of slack on every chain port at every corner in both
+grades. Hold is tight at the chain inputs. Without a port driver the worst
+hold slack from a ``scan_in`` port is +21.8 ps at SS, +14.0 ps at TT and
++4.8 ps at FF in the 1.35 GHz base, and +12.0, +7.7 and +3.5 ps in the
+1.5 GHz base, and the changed designs' views read +4.1 ps and +3.5 ps at FF
+(the hand-off sessions of r46). The chip's own driver and wire add delay to
+that path, and the chip level must check hold at the scan inputs with them in
+place.
 
 Derivative in a 3:1 outline
 ---------------------------
@@ -352,8 +356,9 @@ design's function (CTRL bit 2, FAST_FALL), and runs ``core_clk`` at 1.35 GHz
 at SS. ``make LEVEL=lpl_3to1 handoff`` writes its views into
 ``build/lpl_3to1/handoff/``, the same set as above named ``lpl_3to1`` in place
 of ``lpl`` (``lpl_3to1.gds``, ``lpl_3to1.lef``, ``lpl_3to1_ss.lib`` and so on).
-The macro in every view is ``lpl``. Figures below are from its sign-off run
-r35 and the flow's final report of that layout.
+The macro in every view is ``lpl``. Figures below are from its layout of run
+r46, the flow's final report and the hand-off sessions of that layout, but for
+power and drop, which are from its sign-off run r35.
 
 The die is 272.97 x 90.99 um. Positions are in um from the die's south-west
 corner.
@@ -375,26 +380,27 @@ corner.
      - x 128.1
    * - ``hclk``, ``hresetn``, ``core_rst_n``
      - south
-     - x 151.3 to 151.5
+     - x 140.4 to 151.5
    * - AHB-Lite
      - south
-     - x 151.6 to 188.3
+     - x 134.1 to 188.2
    * - ``scan_mode``, ``scan_en``
      - south
-     - x 166.0, x 23.7
+     - x 184.7, x 23.7
    * - ``scan_out``
      - south
-     - x 176.8 to 180.5
+     - x 189.9 to 191.5
    * - ``scan_in``
      - south
-     - spread from x 0.7 to 272.2, each near the start of its chain
+     - x 0.7 to 1.2 (chains 0 and 10 to 14) and x 271.4 to 272.2 (chains 1
+       to 9 and 15)
 
 The pixel latency is 7 core cycles at 4.0 pixels per cycle, at GAMMA_ENTRIES
 8, 32 and 40 (``make LEVEL=lpl_3to1 bench-params``). The video input wires
 run from the west pins to the input port registers beside the estimator, near
-the middle of the die, and met the 300 ps input budget in the sign-off run.
-The rail loop has +72.9 ps of setup slack into the headroom counters and
-+315.2 ps out of them on the final layout at SS.
+the middle of the die, and meet the 300 ps input budget on the final layout.
+The rail loop has +91.9 ps of setup slack into the headroom counters and
++341.4 ps out of them on the final layout at SS.
 
 .. list-table::
    :header-rows: 1
@@ -416,14 +422,15 @@ The rail loop has +72.9 ps of setup slack into the headroom counters and
 
 Power and drop were counted over the same test frame as the 1.35 GHz grade's
 and carry the same SRAM estimate. The register insertion delay at SS runs from
-211.0 to 233.0 ps (range 22.0 ps), and the input and output port registers lie
-within 8.3 ps of the mean. The clocks of zone banks 0 and 1 land 75.7 ps after
-the register mean, the others from 55.4 ps before to 19.0 ps before it. The
+205.4 to 238.4 ps (range 33.0 ps), and the input and output port registers lie
+within 15.8 ps of the mean. The clock of zone bank 0 lands 32.7 ps after the
+register mean, the other SRAM clocks from 69.8 ps to 0.8 ps before it. The
 derivative's timing views, written without the port driver, read hold from
-the video inputs of +33.4, +23.8 and +17.9 ps at SS, TT and FF, since the
-input wires are long, and hold from the scan inputs in shift of +31.3, +18.1
-and +6.2 ps (the hand-off sessions of r35). The chip level should check hold
-at the scan inputs with its own drivers in place, as for the released grades.
+the video inputs of +38.5, +21.2 and +11.5 ps at SS, TT and FF, since the
+input wires are long, and hold from the scan inputs in shift of +12.0, +5.2
+and -0.7 ps (the hand-off sessions of r46). The scan inputs fail hold at FF
+without a driver, so the chip level must check hold at the scan inputs with
+its own drivers in place, as for the released grades.
 
 Derivative with parity-protected memories
 -----------------------------------------
@@ -436,7 +443,7 @@ in every view is ``lpl``.
 
 The die is 223.02 x 111.51 um, as for ``lpl``, and the video pins stand at
 the same heights. The south pins follow the derivative's own placement.
-Positions are in um from the die's south-west corner (run r42's layout).
+Positions are in um from the die's south-west corner (run r46's layout).
 
 .. list-table::
    :header-rows: 1
@@ -458,22 +465,26 @@ Positions are in um from the die's south-west corner (run r42's layout).
      - x 126.3 to 126.5
    * - AHB-Lite
      - south
-     - x 126.6 to 164.5
+     - x 126.6 to 155.8
    * - ``scan_mode``, ``scan_en``
      - south
-     - x 159.7, x 195.8
+     - x 140.6, x 195.8
    * - ``scan_out``
      - south
-     - x 164.6 to 166.3
+     - x 179.8 to 182.3
    * - ``scan_in``
      - south
-     - spread from x 0.7 to 221.8, each near the start of its chain
+     - x 0.7 to 1.8 (chains 0 to 5 and 10 to 15) and x 221.5 to 221.8
+       (chains 6 to 9)
 
 The pixel latency is 7 core cycles at 4.0 pixels per cycle at GAMMA_ENTRIES
-8, 32 and 40 (``make LEVEL=lpl_par bench-params``). The rail loop has +88.1 ps
-of setup slack into the headroom counters and +326.0 ps out of them on the
-final layout at SS. Setup slack is +27.4 ps at SS and hold slack +3.8 ps at
-FF in both modes (r42).
+8, 32 and 40 (``make LEVEL=lpl_par bench-params``). The rail loop has +59.0 ps
+of setup slack into the headroom counters and +335.9 ps out of them on the
+final layout at SS. The flow's final report of r46 gives +22.6 ps of setup
+slack at SS and +5.0 ps of hold slack at FF in both modes. The timing views,
+written without the port driver, read hold from the video inputs of +29.6,
++15.0 and +4.2 ps at SS, TT and FF and from the scan inputs in shift of
++26.4, +16.7 and +6.3 ps (the hand-off sessions of r46).
 
 .. list-table::
    :header-rows: 1
@@ -493,11 +504,11 @@ FF in both modes (r42).
    * - static drop inside the block
      - 1.43% (10.0 mV)
 
-Power and drop were counted over the same test frame as the 1.35 GHz grade's
-and carry the same SRAM estimate, with the 256x34 at 3.2 mW. The register
-insertion delay at SS runs from 205.5 to 238.1 ps (range 32.5 ps), the port
-registers lie within 11.7 ps of the mean, and every SRAM clock pin lands from
-37.8 to 18.7 ps ahead of the register mean at SS.
+Power and drop were counted in the sign-off run r42 over the same test frame
+as the 1.35 GHz grade's and carry the same SRAM estimate, with the 256x34 at
+3.2 mW. The register insertion delay at SS runs from 213.1 to 241.4 ps (range
+28.3 ps), the port registers lie within 12.4 ps of the mean, and every SRAM
+clock pin lands from 43.0 to 22.8 ps ahead of the register mean at SS (r46).
 
 Parity status
 ~~~~~~~~~~~~~
