@@ -73,12 +73,13 @@ reason = "the fabric reset reaches the core domain only through its own two-flop
 # metal-only change of function
 # The FAST_FALL change is made on the signed-off base in metal alone: spare cells of the base are
 # connected and no cell is added, moved, resized or removed. The layers listed are those held
-# unchanged; the change alters M1 to M5 and the vias between them.
+# unchanged; the change alters M1 to M6 and the vias between them, since the load enable that it
+# joins had M5 and M6 wiring in the base and is routed again below M5.
 [frozen]
 start = "build/lpl_1500/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the change is routed on M1 to M5 alone, so the masks from V5 up are those of the base"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the change is routed on M1 to M6 alone, so the masks from V6 up are those of the base"
 
 [[goal]]
 figure = "cells_added"
