@@ -229,7 +229,7 @@ $(addprefix eco-layout-,$(GRADES)): eco-layout-%:
 $(addprefix level-layout-,$(LEVELS)): level-layout-%:
 	$(MAKE) LEVEL=$* gds picture final handoff
 
-# SIGNOFF_FLAGS="--release --record" renews runs/signoff.csv from a new layout's run
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a new layout's run, before a release run
 SIGNOFF_FLAGS ?= --release
 signoff-grade: gds picture final handoff scan-sim xprop-sim bench-params equiv-final $(if $(ECO),,check-floorplan)
 	python3 scripts/check_flow.py $(BUILD_DIR)/reports/6_final.rpt --pending signoff/pending \

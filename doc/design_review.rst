@@ -444,7 +444,8 @@ limiter, upsampler and accumulator, and simulations of the repaired RTL.
      - The parity bits are registered beside the write word, and the write
        keeps the released cycle, three cycles after its read. Segment ends in
        one bank are at least four cycles apart, so no read meets a write.
-     - TESTJ1
+     - sign-off bench's ``parity_zone`` (line wraps from columns 8, 16 and
+       56 with no idle cycle, and a frame of 33 groups first after power-up)
    * - J2
      - A blank cut before ``T_SCALE`` shows the next frame at unity gain.
        Code 1000 settled at gain 821 under GLOBAL_LIMIT 150,000 with STEP
@@ -459,7 +460,8 @@ limiter, upsampler and accumulator, and simulations of the repaired RTL.
        finishes pass 0. The sweep writes every slot with its displayed gain
        and the current mark, so a blank cut earlier changes no displayed
        gain.
-     - TESTJ2
+     - ``test=overrun`` (a start of frame 1,910 cycles after the end of
+       frame, with every displayed code held against the frame before)
    * - J3
      - The static drop was judged at the typical corner, whose supply is
        0.7 V, so the 3% limit stood at 21.0 mV instead of the

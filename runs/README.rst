@@ -489,3 +489,24 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - as released, 11,742 (``lpl_par`` cells)
      - r45-release
+   * - r46
+     - 32
+     - all six levels laid out anew at ``0d38014`` (``make
+       signoff-layouts``), flow's final report
+     - +20.2, +16.9, +20.2, +16.9, +19.6, +22.6
+     - 0
+     - +5.1, +5.1, +5.1, +5.0, +5.1, +5.0
+     - 0
+     - 0 (router)
+     - see r48 to r53
+     - r46-layouts
+   * - r47
+     - 32
+     - ``lpl`` power and drop at SS (``--only power,ir``)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - drop 10.67 mV (1.69% of 0.63 V)
+     - r47-drop-at-ss
