@@ -470,7 +470,7 @@ limiter, upsampler and accumulator, and simulations of the repaired RTL.
      - Power and drop are taken at the slow corner (0.63 V) in every level's
        sign-off configuration, and every drop is stated in mV and as a share
        of 0.63 V.
-     - ``ir`` check of RUNSJ3
+     - ``ir`` check of r47 to r53
    * - J4
      - A run of blanks cut before ``T_SCALE`` keeps every gain of the last
        blank that finished pass 0. A dark frame with one bright pixel per

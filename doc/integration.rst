@@ -7,8 +7,8 @@ two speed grades: ``core_clk`` at 1.35 GHz or at 1.5 GHz at SS. Both have the
 same ports, outline, pin edges, latency and register map. This note gives
 what the chip level needs beyond the ports and registers, which the
 Earwig-LPL interface describes. Figures are from the layouts of run r46,
-their flow reports and their hand-off sessions, where a paragraph does not
-name another run. The changed designs' clock and rail loop figures are those
+their flow reports and their hand-off sessions, and power and drop from
+their sign-off runs r48 to r53, where a paragraph does not name another run. The changed designs' clock and rail loop figures are those
 of their bases to within 0.1 ps, and their hold in the timing views is given
 apart.
 
@@ -133,7 +133,7 @@ Timing
 The pixel latency from the input port register to the output port register
 is 7 core cycles in both grades, at every value of GAMMA_ENTRIES from 8 to 40,
 at 4.0 pixels per cycle (the testbench's workload run at each grade's clock,
-r26 to r29 and ``make bench-params``). The video ports are registered at the
+r48 to r53 and ``make bench-params``). The video ports are registered at the
 boundary: the block takes 300 ps of input delay and 335 ps of output delay
 against ``core_clk`` at SS in both grades.
 
@@ -161,8 +161,8 @@ and FF in the 1.35 GHz base's views, and +2.8, -0.2 and -2.0 ps in the
 1.5 GHz base's views (the hand-off sessions of r46). The changed designs'
 views read +3.8 ps (1.35 GHz) and -2.4 ps (1.5 GHz) at FF. With the BUFx4
 driver that the specification gives every input, hold is met in both grades
-and both forms on the final layout, with at least +5.0 ps at FF (the flow's
-final report of r46). Without a driver the 1.5 GHz grade's video inputs fail
+and both forms on the final layout, with at least +3.8 ps at FF in the
+sign-off runs r48 to r51 (+5.0 ps in the flow's final report of r46). Without a driver the 1.5 GHz grade's video inputs fail
 hold at TT and FF, so the chip level must keep at least the delay of that
 driver in front of the video inputs.
 
@@ -172,7 +172,8 @@ Power
 VDD and VSS are the M9 straps, 1.6 um wide every 10.8 um, running north to
 south. The chip's grid should join every strap. With the testbench's
 workload (about 3 us of active video in a 512 x 32 frame, at each grade's
-clock) the sign-off runs r26 (1.35 GHz) and r27 (1.5 GHz) counted:
+clock) the sign-off runs r48 (1.35 GHz) and r49 (1.5 GHz) counted at SS
+(0.63 V, 100 C):
 
 .. list-table::
    :header-rows: 1
@@ -184,20 +185,20 @@ clock) the sign-off runs r26 (1.35 GHz) and r27 (1.5 GHz) counted:
      - 37.1
      - 41.2
    * - sequential cells
-     - 9.3
-     - 10.2
+     - 7.4
+     - 8.2
    * - combinational cells
-     - 7.2
-     - 8.6
+     - 6.3
+     - 7.7
    * - clock network
+     - 3.9
      - 4.6
-     - 5.4
    * - total
-     - 58.3
-     - 65.3
+     - 54.7
+     - 61.7
    * - static drop inside the block
-     - 1.37% (9.6 mV)
-     - 1.52% (10.6 mV)
+     - 10.7 mV (1.69% of 0.63 V)
+     - 11.8 mV (1.88% of 0.63 V)
 
 The chip's own grid has what is left of the 3% budget above the block at
 that activity. The SRAM figure is each SRAM's typical Liberty power plus the
@@ -358,7 +359,7 @@ at SS. ``make LEVEL=lpl_3to1 handoff`` writes its views into
 of ``lpl`` (``lpl_3to1.gds``, ``lpl_3to1.lef``, ``lpl_3to1_ss.lib`` and so on).
 The macro in every view is ``lpl``. Figures below are from its layout of run
 r46, the flow's final report and the hand-off sessions of that layout, but for
-power and drop, which are from its sign-off run r35.
+power and drop, which are from its sign-off run r52.
 
 The die is 272.97 x 90.99 um. Positions are in um from the die's south-west
 corner.
@@ -410,18 +411,19 @@ The rail loop has +91.9 ps of setup slack into the headroom counters and
    * - SRAM macros
      - 37.1
    * - sequential cells
-     - 9.3
-   * - combinational cells
      - 7.4
+   * - combinational cells
+     - 6.4
    * - clock network
-     - 4.7
+     - 3.4
    * - total
-     - 58.4
+     - 54.4
    * - static drop inside the block
-     - 1.38% (9.6 mV)
+     - 10.7 mV (1.70% of 0.63 V)
 
-Power and drop were counted over the same test frame as the 1.35 GHz grade's
-and carry the same SRAM estimate. The register insertion delay at SS runs from
+Power and drop were counted at SS in the sign-off run r52 over the same test
+frame as the 1.35 GHz grade's and carry the same SRAM estimate. The register
+insertion delay at SS runs from
 205.4 to 238.4 ps (range 33.0 ps), and the input and output port registers lie
 within 15.8 ps of the mean. The clock of zone bank 0 lands 32.7 ps after the
 register mean, the other SRAM clocks from 69.8 ps to 0.8 ps before it. The
@@ -494,17 +496,17 @@ written without the port driver, read hold from the video inputs of +29.6,
    * - SRAM macros
      - 38.7
    * - sequential cells
-     - 9.5
+     - 7.5
    * - combinational cells
-     - 7.3
+     - 6.3
    * - clock network
-     - 5.0
+     - 3.8
    * - total
-     - 60.5
+     - 56.3
    * - static drop inside the block
-     - 1.43% (10.0 mV)
+     - 11.2 mV (1.77% of 0.63 V)
 
-Power and drop were counted in the sign-off run r42 over the same test frame
+Power and drop were counted at SS in the sign-off run r53 over the same test frame
 as the 1.35 GHz grade's and carry the same SRAM estimate, with the 256x34 at
 3.2 mW. The register insertion delay at SS runs from 213.1 to 241.4 ps (range
 28.3 ps), the port registers lie within 12.4 ps of the mean, and every SRAM

@@ -13,6 +13,83 @@ designs, ``lpl_3to1`` is the derivative of release 1.4 and ``lpl_par`` that of
 release 1.5. Every run named
 below is listed in the runs table with its record.
 
+Release 1.6
+-----------
+
+Release 1.6 repairs two faults of release 1.5 and judges the static drop
+against the specification's 18.9 mV. Every level is laid out anew from the
+repaired RTL with the released scripts and settings (r46).
+
+- A blank cut before ``T_SCALE`` showed the next frame at unity gain, past
+  STEP and the global limit, in every level. Bit 12 of a gain slot is now a
+  written mark, compared with a current mark that inverts, with the fallback
+  gain, only at ``T_SCALE`` of a blank that finishes pass 0. A blank cut
+  earlier changes no displayed gain, and the next full blank steps from what
+  was shown (Earwig-LPL specification, Gain slots, sweep and fallback; design
+  review J2). The reference model follows the rule, and ``test=overrun``
+  holds every displayed code across a blank cut 200 cycles before
+  ``T_SCALE``.
+- In ``lpl_par`` the accumulator's store stage wrote zone bank 0 in the cycle
+  of the next line's column-0 read at a line wrap from a last column that is a
+  multiple of 8 with ZONE_W 16 and no idle cycle. The parity bits are now
+  registered beside the write word, which keeps the released cycle (design
+  review J1). The derivative's ``parity_zone`` run covers such wraps.
+- Power and drop are taken at the slow corner, whose supply is 0.63 V, so the
+  3% limit stands at 18.9 mV (design review J3, r47). Drops are stated in mV
+  and as a share of 0.63 V, and sequential and clock power is now counted at
+  SS too.
+
+On the new bases the FAST_FALL change in metal was made again by the released
+script and takes the same number of spare cells. At 1.5 GHz it now alters M1
+to M6, since the load enable that it joins had M5 and M6 wiring, so
+``lpl_1500_eco``'s frozen table holds V6 to M9 as ``lpl_eco``'s does.
+
+Each level was signed off with ``--record`` by ``make signoff
+SIGNOFF_FLAGS=--record`` at commit 2bea1e9, after the project's checks of
+each level passed (r48 to r53):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level (run)
+     - verdict
+     - setup SS, hold FF
+     - power, drop at SS
+   * - ``lpl`` (r48)
+     - SIGNOFF PASS, 28 passed
+     - +24.8 ps, +3.8 ps
+     - 54.7 mW, 10.7 mV (1.69%)
+   * - ``lpl_1500`` (r49)
+     - SIGNOFF PASS, 28 passed
+     - +23.0 ps, +3.8 ps
+     - 61.7 mW, 11.8 mV (1.88%)
+   * - ``lpl_eco`` (r50)
+     - SIGNOFF PASS, 29 passed
+     - +24.8 ps, +3.8 ps
+     - 54.7 mW, 10.7 mV (1.69%)
+   * - ``lpl_1500_eco`` (r51)
+     - SIGNOFF PASS, 29 passed
+     - +23.0 ps, +3.8 ps
+     - 61.7 mW, 11.8 mV (1.88%)
+   * - ``lpl_3to1`` (r52)
+     - SIGNOFF PASS, 28 passed
+     - +23.2 ps, +3.6 ps
+     - 54.4 mW, 10.7 mV (1.70%)
+   * - ``lpl_par`` (r53)
+     - SIGNOFF PASS, 28 passed
+     - +27.9 ps, +3.3 ps
+     - 56.3 mW, 11.2 mV (1.77%)
+
+``make signoff`` from a clean checkout under the release bars has not been
+run for release 1.6.
+
+Open at release 1.6, beside release 1.5's items: a run of blanks cut before
+``T_SCALE`` keeps the gains of the last full blank for as long as it lasts
+(J4); a blank cut after ``T_SCALE`` moves the zones that the class passes did
+not reach to the new fallback by more than STEP, as the specification keeps it
+(J5); and ``lpl_par`` counts a sweep or limiter read whose write a start of
+frame cuts off (J6).
+
 Release 1.5
 -----------
 

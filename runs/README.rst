@@ -510,3 +510,14 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - not run
      - drop 10.67 mV (1.69% of 0.63 V)
      - r47-drop-at-ss
+   * - r48 to r53
+     - 8, 32, 40
+     - sign-off of the six r46 layouts with record (``make signoff
+       SIGNOFF_FLAGS=--record`` at ``2bea1e9``)
+     - +24.8, +23.0, +24.8, +23.0, +23.2, +27.9
+     - 0
+     - +3.8, +3.8, +3.8, +3.8, +3.6, +3.3
+     - 0
+     - 0 (deck)
+     - 11,645, 11,811, 11,645, 11,811, 11,679, 11,699 (cells)
+     - r48-signoff-record
