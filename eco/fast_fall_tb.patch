@@ -48,7 +48,7 @@ diff --git a/tb/lpl_model.sv b/tb/lpl_model.sv
 diff --git a/tb/lpl_tb.sv b/tb/lpl_tb.sv
 --- a/tb/lpl_tb.sv
 +++ b/tb/lpl_tb.sv
-@@ -2070,7 +2070,7 @@ module lpl_tb #(
+@@ -2079,7 +2079,7 @@ module lpl_tb #(
      queue_write(A_ZONE_SIZE, {6'b0, 10'(zh), 5'b0, 8'(zw / 8), 3'b0});
      queue_write(A_INTERP_STEP, $urandom_range(2) == 0 ? $urandom : {4'b0, 12'(4096 / zh), 4'b0, 12'(4096 / zw)});
      queue_write(A_SHIFTS, {20'b0, 4'($urandom_range(12)), 4'b0, 4'($urandom_range(6))});
@@ -57,7 +57,7 @@ diff --git a/tb/lpl_tb.sv b/tb/lpl_tb.sv
      queue_write(A_GLOBAL_LIMIT, $urandom_range(2) == 0 ? 32'hFFFF_FFFF : $urandom_range(400000));
      if ($urandom_range(1))
        for (int i = 0; i < 8; i++) begin
-@@ -2125,13 +2125,14 @@ module lpl_tb #(
+@@ -2134,13 +2134,14 @@ module lpl_tb #(
              endcase
            end
            random_settings();
@@ -73,7 +73,7 @@ diff --git a/tb/lpl_tb.sv b/tb/lpl_tb.sv
      send_frame(128, 4, blank_after_pass(1, 2));
    endtask
  
-@@ -2233,11 +2234,225 @@ module lpl_tb #(
+@@ -2242,11 +2243,225 @@ module lpl_tb #(
      if (missed) fail("the schedule constants of the model differ from the implementation");
    endtask
  

@@ -1457,6 +1457,15 @@ module lpl_tb #(
     jitter = 0;
     peak_pct = 0;
     send_frame(256, 8, 0);
+
+    // Cut the first blank after the reset just after T_SCALE, where every zone
+    // must show the new fallback. The reset slots hold unity with mark 0, so a
+    // slot that the sweep did not rewrite would count as written once the mark
+    // inverts.
+    send_frame(256, 8, T_SCALE + 10);
+    if (12'h800 - m0().fallback <= 12'h100) fail("bench: the fallback after the reset is near unity");
+    $display("cut after T_SCALE on the reset slots: fallback 0x%03h", m0().fallback);
+
     wr(A_STEP, 32);
     commit(1);
     wait_cycles(LATENCY + 2);
