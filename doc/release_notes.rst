@@ -45,7 +45,7 @@ to M6, since the load enable that it joins had M5 and M6 wiring, so
 ``lpl_1500_eco``'s frozen table holds V6 to M9 as ``lpl_eco``'s does.
 
 Each level was signed off with ``--record`` by ``make signoff
-SIGNOFF_FLAGS=--record`` at commit 2bea1e9, after the project's checks of
+SIGNOFF_FLAGS=--record`` at commit ``2bea1e9``, after the project's checks of
 each level passed (r48 to r53):
 
 .. list-table::
@@ -80,8 +80,22 @@ each level passed (r48 to r53):
      - +27.9 ps, +3.3 ps
      - 56.3 mW, 11.2 mV (1.77%)
 
-``make signoff`` from a clean checkout under the release bars has not been
-run for release 1.6.
+After these runs the overrun run gained a case, a blank cut just after
+``T_SCALE`` on the slots of a core reset, which catches a mutant of the
+sweep's write that survived ``lpl_1500_eco``'s bench in r51 (commit
+``109a9af``). The testbench of the base, the changed design and ``lpl_par``
+at GAMMA_ENTRIES 8, 32 and 40 and the function checks of ``lpl_1500_eco``
+passed with it, and the sign-off runs were not repeated. ``make signoff`` from
+a clean checkout under the release bars has not been run for release 1.6.
+
+The specification and interface now also give the spacing of segment ends
+in one zone bank, the parts of ``T_SCALE`` and ``T_END``, the minimum blank
+as ``t_s >= t_e + 32``, the READY time and the end of the ERROR window after a
+core reset, the wait states before an ERROR, that ``hclk`` may stop between
+transfers but must run while ``core_rst_n`` is low, the outputs in a core
+reset, that lines and frames have no greatest length, the cycles of pass 0's
+and the sweep's reads, the upsampler's checks while ENABLE is 0, and the data
+of a read in flight at a core reset.
 
 Open at release 1.6, beside release 1.5's items: a run of blanks cut before
 ``T_SCALE`` keeps the gains of the last full blank for as long as it lasts

@@ -967,7 +967,8 @@ The parity logic is selected by the parameter ``PARITY`` of ``lpl``, which is
 The released levels are built without it and contain no parity logic.
 The derivative's reference model and testbench are the changed design's with
 the patch ``eco/parity_tb.patch`` applied (``make eco-source`` writes them to
-``build/par/src``), since the released testbench is locked.
+``build/par/src``), so that the other levels keep a testbench without the
+parity classes.
 
 Memory words
 ~~~~~~~~~~~~
