@@ -521,3 +521,36 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (deck)
      - 11,645, 11,811, 11,645, 11,811, 11,679, 11,699 (cells)
      - r48-signoff-record
+   * - r54
+     - 8, 32, 40
+     - ``lpl_1500_eco`` function checks after the overrun case of
+       ``109a9af`` (``--only lock,design,bench,coverage,mutants``)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - mutants 30 of 30, control 19 of 20
+     - r54-sweep-mutant
+   * - r55
+     - 8, 32, 40
+     - CI (``.ci/run``) from a fresh clone of ``cda4552`` with an empty home
+       folder, all levels' flows through the ECO stage
+     - passed
+     - 0
+     - passed
+     - 0
+     - 0 (router)
+     - 1,366 s
+     - none
+   * - r56
+     - 8, 32, 40
+     - CI (``.ci/run``) from a fresh clone of ``109a9af`` with an empty home
+       folder, all levels' flows through the ECO stage
+     - passed
+     - 0
+     - passed
+     - 0
+     - 0 (router)
+     - 1,212 s
+     - none
