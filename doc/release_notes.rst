@@ -37,7 +37,8 @@ repaired RTL with the released scripts and settings (r46).
 - Power and drop are taken at the slow corner, whose supply is 0.63 V, so the
   3% limit stands at 18.9 mV (design review J3, r47). Drops are stated in mV
   and as a share of 0.63 V, and sequential and clock power is now counted at
-  SS too.
+  SS too. The drops of earlier releases below, taken at the typical corner,
+  are restated the same way.
 
 On the new bases the FAST_FALL change in metal was made again by the released
 script and takes the same number of spare cells. At 1.5 GHz it now alters M1
@@ -130,7 +131,7 @@ predicted-arrival rule instead of the released trial, which put every SRAM
 clock pin from 37.8 to 18.7 ps ahead of the register mean at SS (r38, r39).
 Signed off with ``--record`` (r42): SIGNOFF PASS, 28 checks passed, setup
 +27.4 ps at SS, hold +3.8 ps at FF, 14.5 mW sequential and clock power of
-60.5 mW, 1.43% IR drop, 69,510 placed cells, insertion range 32.5 ps, port
+60.5 mW, 10.0 mV IR drop (1.59% of 0.63 V), 69,510 placed cells, insertion range 32.5 ps, port
 registers within 11.7 ps of the mean, 633 hold cells.
 
 The released five levels keep their netlists and layouts. ``make signoff``
@@ -166,7 +167,7 @@ three sizes (r31 to r33), so the placer's own arrangement stands, with the
 allocator and registers under the zone banks and the estimator in the middle
 section (r34). With the fitted spare grid the layout was signed off with
 ``--record`` (r35): SIGNOFF PASS, 28 checks passed, setup +24.5 ps at SS, hold
-+3.5 ps at FF, 58.4 mW, 1.38% IR drop, 68,739 placed cells, insertion range
++3.5 ps at FF, 58.4 mW, 9.6 mV IR drop (1.52% of 0.63 V), 68,739 placed cells, insertion range
 22.0 ps and port registers within 8.3 ps of the mean.
 
 Release 1.4 is commit ``9cd2c91``. ``make signoff`` from a clean checkout of
@@ -249,8 +250,8 @@ Later commits of release 1.3 add only records and documents.
      - 57.6; 58.3; 58.3 mW
      - 64.7; 65.3; 65.3 mW
    * - static IR drop per rail
-     - 1.37%; 1.37%; 1.37%
-     - 1.52%; 1.52%; 1.52%
+     - 9.6 mV (1.52% of 0.63 V) in each
+     - 10.6 mV (1.68% of 0.63 V) in each
    * - SLVT share of the final netlist
      - 5.6%; 5.5%; 5.5%
      - 7.6%; 7.0%; 7.0%
@@ -355,8 +356,8 @@ that order.
      - 71,882, of them 1,064 spare
    * - static IR drop per rail
      - at most 3%
-     - 1.37% (9.6 mV), estimate
-     - 1.52% (10.6 mV), estimate
+     - 9.6 mV (1.52% of 0.63 V), estimate
+     - 10.6 mV (1.68% of 0.63 V), estimate
    * - router and DRC violations
      - none
      - 0 router, 0 deck
@@ -559,9 +560,9 @@ and documents.
      - 7.2 mW
      - 8.6 mW
    * - static IR drop per rail
-     - 1.37% (9.6 mV)
-     - 1.37% (9.6 mV)
-     - 1.52% (10.6 mV)
+     - 9.6 mV (1.52% of 0.63 V)
+     - 9.6 mV (1.52% of 0.63 V)
+     - 10.6 mV (1.68% of 0.63 V)
    * - rail loop into / out of the counters at SS
      - +82.8 / +335.1 ps
      - +74.4 / +332.6 ps
