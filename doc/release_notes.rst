@@ -86,8 +86,11 @@ After these runs the overrun run gained a case, a blank cut just after
 sweep's write that survived ``lpl_1500_eco``'s bench in r51 (commit
 ``109a9af``). The testbench of the base, the changed design and ``lpl_par``
 at GAMMA_ENTRIES 8, 32 and 40 and the function checks of ``lpl_1500_eco``
-passed with it, and the sign-off runs were not repeated. ``make signoff`` from
-a clean checkout under the release bars has not been run for release 1.6.
+passed with it, and the sign-off runs were not repeated. Under the release
+bars, with the lock and record checks, ``lpl`` and ``lpl_par`` then gave
+SIGNOFF PASS (29 checks passed, record 21 of 21) at ``5c28c8b`` with that
+testbench (r57). ``make signoff`` from a clean checkout under the release bars
+has not been run for release 1.6.
 
 The specification and interface now also give the spacing of segment ends
 in one zone bank, the parts of ``T_SCALE`` and ``T_END``, the minimum blank

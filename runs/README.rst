@@ -554,3 +554,14 @@ router's markers, or the sign-off deck's where the run is a sign-off run.
      - 0 (router)
      - 1,212 s
      - none
+   * - r57
+     - 8, 32, 40
+     - ``lpl`` and ``lpl_par`` under the release bars at ``5c28c8b`` (the
+       project's checks and ``signoff run --release``, on the r46 layouts)
+     - +24.8, +27.9
+     - 0
+     - +3.8, +3.3
+     - 0
+     - 0 (deck)
+     - record 21 of 21 each
+     - r57-release-bars-verdict.txt
